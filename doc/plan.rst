@@ -66,7 +66,11 @@ synchronized reset, so that gated registers reset, and whose test enable is
 ``scan_en``, so that every gated register shifts. Clock gates, reset
 synchronizers, two-stage synchronizers (``psc_sync``) and both SRAM types
 (``psc_sram_256x128``, ``psc_sram_256x32``) are instantiated only through
-these wrappers. Scan chains never mix ``clk`` and ``pclk`` registers, so no
+these wrappers. A register that takes a partition's input pins is never
+behind a clock gate: a gate's enable must settle ahead of the gate's own
+clock, which leads the registers' clock, and the pins' budget leaves no time
+for that. Those registers load every cycle, and the stage after them is
+gated by the valid bit that they took. Scan chains never mix ``clk`` and ``pclk`` registers, so no
 lockup latch is needed.
 
 Frame

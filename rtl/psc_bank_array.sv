@@ -40,16 +40,12 @@ module psc_bank_array
   logic [LANES-1:0]                 select_tag;
   logic [LANES*4-1:0]               select_position;
   logic [LANES-1:0]                 select_duplicate;
-  logic                             select_load;
-  logic                             select_clk;
   logic                             lane_load;
   logic                             lane_clk;
 
   logic [BANKS-1:0]                 fill_push_q;
   logic [AXI_DATA_BITS-1:0]         fill_data_q;
   logic [BANK_ADDR_BITS-1:0]        fill_address_q;
-  logic                             fill_load;
-  logic                             fill_clk;
 
   // bank command register
   always_ff @(posedge clk) begin
@@ -62,16 +58,8 @@ module psc_bank_array
     end
   end
 
-  // lane select register
-  assign select_load = |bank_lane_valid;
-
-  psc_clock_gate u_gate_select (
-    .clk         (clk),
-    .enable      (select_load),
-    .test_enable (scan_en),
-    .gated_clk   (select_clk)
-  );
-
+  // lane select register; it takes the pins every cycle, since a clock gate would need its
+  // enable from the pins ahead of the register's own clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= '0;
@@ -82,7 +70,7 @@ module psc_bank_array
     end
   end
 
-  always_ff @(posedge select_clk) begin
+  always_ff @(posedge clk) begin
     select_position <= bank_lane_sel;
     select_duplicate <= bank_lane_dup;
   end
@@ -120,16 +108,7 @@ module psc_bank_array
     end
   end
 
-  // fill register
-  assign fill_load = |fill_push;
-
-  psc_clock_gate u_gate_fill (
-    .clk         (clk),
-    .enable      (fill_load),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
-
+  // fill register; it takes the pins every cycle, and fill_push_q says which banks push
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_push_q <= '0;
@@ -138,7 +117,7 @@ module psc_bank_array
     end
   end
 
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge clk) begin
     fill_data_q <= fill_data;
     fill_address_q <= fill_addr;
   end
@@ -146,22 +125,14 @@ module psc_bank_array
   // write buffers and bank ports
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
     logic [BANK_ADDR_BITS-1:0]  address;
-    logic                       address_clk;
     logic [ENTRY_BITS-1:0]      buffer [2];
     logic                       write_index;
     logic                       read_index;
     logic [ENTRY_BITS-1:0]      head;
     logic [ENTRY_BITS-1:0]      fill_entry;
 
-    // read address, held while the bank is idle
-    psc_clock_gate u_gate_address (
-      .clk         (clk),
-      .enable      (bank_read[bank]),
-      .test_enable (scan_en),
-      .gated_clk   (address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
+    // read address, taken from the pins every cycle and used only with command_read
+    always_ff @(posedge clk) begin
       address <= bank_addr[BANK_ADDR_BITS*bank +: BANK_ADDR_BITS];
     end
 

@@ -77,7 +77,6 @@ module psc_lane_coord
   logic [WIN_BITS-1:0]                  input_lim_y0;
   logic [WIN_BITS-1:0]                  input_lim_y1;
   logic [4*VERTEX_BITS-1:0]             input_vertex;
-  logic                                 input_clk;
 
   tile_t                                incoming;
   tile_t                                queue [TILE_QUEUE_DEPTH];
@@ -152,15 +151,9 @@ module psc_lane_coord
   logic                                 edge_flag [2];
   logic                                 coord_clk;
 
-  // tile input register
-  psc_clock_gate u_gate_input (
-    .clk         (clk),
-    .enable      (tile_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // tile input register; the descriptor is taken from the pins every cycle and used only
+  // with input_valid, since a clock gate would need its enable from the pins ahead of the clock
+  always_ff @(posedge clk) begin
     input_out_x <= tile_out_x;
     input_out_y <= tile_out_y;
     input_win_x <= tile_win_x;

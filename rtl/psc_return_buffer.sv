@@ -32,7 +32,6 @@ module psc_return_buffer
   logic                   lane_valid;
   logic                   lane_tag;
   logic [QUAD_BITS-1:0]   lane_texels;
-  logic                   lane_clk;
 
   logic [QUAD_BITS-1:0]   buffer [RB_ENTRIES];
   logic [RB_ENTRIES-1:0]  write_select;
@@ -46,15 +45,9 @@ module psc_return_buffer
   logic                   pop;
   logic                   filter_clk;
 
-  // lane input register
-  psc_clock_gate u_gate_lane (
-    .clk         (clk),
-    .enable      (texel_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
-
-  always_ff @(posedge lane_clk) begin
+  // lane input register; the texels are taken from the pins every cycle and used only
+  // with lane_valid, since a clock gate would need its enable from the pins ahead of the clock
+  always_ff @(posedge clk) begin
     lane_texels <= texel_in;
   end
 
