@@ -129,3 +129,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+# outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "bursts are aligned to 32 bytes and at most eight beats long, with a fixed ID, size, burst type, cache type and protection, as the AXI port table specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+reason = "asynchronous assertion from outside, released through the two-stage reset synchronizer into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_preset_sync.stage1"]
+reason = "asynchronous assertion from outside, released through the two-stage reset synchronizer into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request", "u_apb_regs.config_ack", "u_apb_regs.status_request", "u_apb_regs.status_ack"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, each a single level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2"]
+to = ["u_apb_regs.u_sync_engine_reset.stage1"]
+reason = "the engine's reset state, read by software in STATUS and used to cancel a pending start, is a level that the pclk side samples"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold"]
+to = ["u_apb_regs.config_copy"]
+reason = "the configuration is held on the pclk side from the request until the acknowledge returns, and copied into clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_hold"]
+to = ["u_apb_regs.status_copy"]
+reason = "the status is held on the clk side from its capture until the request drops, and copied into pclk only on the synchronized acknowledge"
