@@ -557,22 +557,32 @@ Port budgets
 
 Every signal that crosses a partition edge starts or ends at a register
 beside the pin, except the crossbar hop, which runs from the extraction
-register of one partition to the lane input register of another. The
-partition keeps 150 ps of every such path, counted from the mean clock
-arrival at its registers: its input delays are 738.888 ps and its output
-delays 738.888 ps in ``func`` (the period less 150 ps), and the period less
-150 ps in ``shift``, where ``scan_en`` keeps 1 ns inside the partition for
-its own tree.
+register of one partition to the lane input register of another. Budgets
+count from the mean clock arrival at the partition's registers. An input
+keeps 250 ps inside the partition (input delays of 638.888 ps in ``func``)
+and an output 150 ps (output delays of 738.888 ps). In ``shift`` the
+inputs keep the same 250 ps and the outputs 150 ps of the 10 ns period,
+except ``scan_en``, which keeps 1 ns inside the partition for its own tree.
+Minimum delays are 0 on both sides.
+
+An input needs the larger share because its register's clock can lie up to
+30 ps from the mean at the slow corner and the input carries its port
+buffer and hold cells. With 150 ps on both sides, OCV derates left some
+inputs a window between hold at the fast corner and setup at the slow one
+narrower than one hold buffer.
 
 At the top, a period of 888.888 ps less 27 ps of uncertainty leaves
-861.9 ps. A path between a top register and a partition keeps 861.9 - 150
-= 711.9 ps, less about 30 ps of derate on the clock paths that launch and
-capture but do not share (5% of some 300 ps), so about 680 ps. The crossbar
-hop loses a second 150 ps and the same derate, which leaves about 515 ps
+861.9 ps. A path from a top register into a partition keeps 861.9 - 250
+= 611.9 ps, and one out of a partition 711.9 ps, each less about 30 ps of
+derate on the clock paths that launch and capture but do not share (5% of
+some 300 ps). The crossbar hop keeps 861.9 - 150 - 250 - 30, about 430 ps,
 for the wires to the center, the crossbar multiplexers and the wires back.
-The top tree clocks each partition's clock pin early by the partition's own
-insertion delay, so that registers on both sides of an edge are clocked
-together and these budgets hold as counted.
+Flat timing of both levels with 150 ps on each side left the top at least
+258 ps spare on paths into a partition and 324 ps on the crossbar hop at
+the slow corner, which these budgets take 100 ps from. The top tree clocks
+each partition's clock pin early by the partition's own insertion delay, so
+that registers on both sides of an edge are clocked together and these
+budgets hold as counted.
 
 The top's own ports take the budgets of the specification, from the mean
 register arrival in ``func``: AXI4 445 ps, eye position 355 ps, compositor

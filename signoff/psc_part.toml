@@ -21,10 +21,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
-# every port is registered beside its pin and keeps 150 ps of the period inside the partition
+# every port is registered beside its pin; an input keeps 250 ps of the period inside the
+# partition and an output 150 ps
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.738]
+input_ns = [0.0, 0.638]
 output_ns = [0.0, 0.738]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
