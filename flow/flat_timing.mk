@@ -1,0 +1,44 @@
+# flat timing of the assembled design: both routed netlists linked through every partition
+# instance, the top's parasitics and each instance's own, one mode and one corner a session
+FLAT := $(BUILD)/flat
+FLAT_PART_DIR ?= $(PART)
+FLAT_TOP_DIR ?= $(TOP)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+# $(call flat_env,MODE,CORNER,FOLDER)
+flat_env = THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+    FLAT_PART_DIR=$(FLAT_PART_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SDC=constraints/psc_top/$(1).sdc \
+    FLAT_LIBS='$(call corner_libs,$(call corner_tag,$(2))) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)'
+
+# every run is made afresh, since its inputs can come from another folder than the last time
+# $(call flat_run,MODE,CORNER)
+define flat_run
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2):
+	$$(call logged,$(FLAT)/$(1)_$(2)/flat_timing.log,$$(call flat_env,$(1),$(2),$(FLAT)/$(1)_$(2)) $$(LAYOUT_RUN) scripts/flat_timing.tcl)
+	@grep -E "^(setup|hold)_worst_ps" $(FLAT)/$(1)_$(2)/summary.txt | sed 's/^/$(1) $(2): /'
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# Bad cases, each of which must stop the script for its own reason: a SPEF path that names no
+# instance, and one instance read twice, which leaves another without parasitics.
+# $(call flat_bad_case,NAME,SPEF PATHS,MESSAGE)
+define flat_bad_case
+@mkdir -p $(FLAT)/fails/$(1)
+@echo "flat timing, bad case $(1): log in $(FLAT)/fails/$(1)/flat_timing.log"
+@if $(call flat_env,func,slow,$(FLAT)/fails/$(1)) FLAT_SPEF_PATHS='$(2)' $(LAYOUT_RUN) scripts/flat_timing.tcl \
+    > $(FLAT)/fails/$(1)/flat_timing.log 2>&1; then \
+    echo "flat timing passed the bad case $(1)"; exit 1; fi
+@grep -q "^flat timing: FAIL: $(3)" $(FLAT)/fails/$(1)/flat_timing.log || \
+    { tail -5 $(FLAT)/fails/$(1)/flat_timing.log; echo "flat timing failed on the bad case $(1), but not for its SPEF path"; exit 1; }
+@grep "^flat timing: FAIL" $(FLAT)/fails/$(1)/flat_timing.log
+endef
+
+flat-timing-fails:
+	$(call flat_bad_case,no_instance,u_part0 u_part1 u_part2 u_part4,SPEF path u_part4 names no instance)
+	$(call flat_bad_case,instance_twice,u_part0 u_part1 u_part2 u_part2,no parasitics or only some on [0-9]* drivers of u_part3)
+	@echo "flat timing rejects both bad cases, as it must"
