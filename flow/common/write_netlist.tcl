@@ -10,4 +10,4 @@ foreach pattern $::env(REMOVE_PORTS) {
     }
 }
 
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST_OUT)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(NETLIST_OUT)
