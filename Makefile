@@ -199,3 +199,9 @@ ci:
 
 # the project's own checks beside the sign-off command
 include tests/checks.mk
+
+# targets that the sign-off command does not measure, and the whole sign-off with hand-off views
+include flow/targets.mk
+include flow/flat_timing.mk
+include tests/routed.mk
+include flow/signoff.mk

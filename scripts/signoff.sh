@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# rebuilds both levels, runs the sign-off command at each and the project's own checks,
+# prints one line per step and a summary
+set -u
+cd "$(dirname "$0")/.."
+
+jobs="${SIGNOFF_JOBS:-8}"
+passed=0
+failed=0
+failed_steps=()
+logs=build/signoff_steps
+mkdir -p "$logs"
+
+step() {
+  local name="$1"
+  shift
+  local log="${logs}/${name}.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "signoff: ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# partition to GDS and views, then its sign-off
+step part_build make THREADS="$jobs" part part-equivalence
+step part_signoff signoff run signoff/psc_part.toml -j "$jobs" --record
+
+# top to GDS on the partition's views, then its sign-off
+step top_build make THREADS="$jobs" top
+step top_signoff signoff run signoff/psc_top.toml -j "$jobs" --record
+
+# the project's own checks on the final layouts
+step own_checks make THREADS="$jobs" checks
+step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
+step flat_timing make THREADS="$jobs" flat-timing
+step targets make THREADS="$jobs" check-targets
+step latency_routed make THREADS="$jobs" latency-routed
+step handoff make THREADS="$jobs" handoff
+
+echo "signoff: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: failed steps: ${failed_steps[*]}"
+  exit 1
+fi
