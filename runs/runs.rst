@@ -10,6 +10,9 @@ database outside the flow. A routed run gives sign-off's figures on extracted
 wires, with hold after repair, and its overflow as gcell edges above the
 capacity less the router's reserve.
 
+``runs/signoff.csv`` is generated: the sign-off command writes each level's
+figures to it when run with ``--record``, as ``make signoff`` does.
+
 .. list-table::
    :header-rows: 1
 
@@ -143,6 +146,26 @@ capacity less the router's reserve.
      - 0
      - 9,666 (55.4%)
      - :doc:`psc_part_back_end`
+   * - routed, port registers ungated
+     - port capture registers load every cycle
+     - flow, extracted
+     - -5.8
+     - -35.8
+     - +0.1
+     - 0
+     - 0
+     - 9,741 (55.8%)
+     - :doc:`psc_part_second_pass`
+   * - routed, inputs keep 250 ps, ECO settles port paths
+     - same
+     - sign-off, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 9,728 (55.8%)
+     - :doc:`psc_part_second_pass`
 
 Top-level runs place the partitions as hardened blocks. Their figures rest on
 the partition's views and on the typical view of the mesh SRAMs, so they are

@@ -1,0 +1,23 @@
+name,figure,value
+psc_part,bench_cycles,19288
+psc_part,bench_fill_beats_per_tile,224.9
+psc_part,bench_mean_footprint_height,39
+psc_part,bench_mean_footprint_width,39.06
+psc_part,bench_most_outstanding_bursts,16
+psc_part,bench_peak_pixels_per_cycle,4
+psc_part,bench_pixels_per_cycle,3.398
+psc_part,bench_read_latency_cycles,6
+psc_part,bench_workload_end_ns,18220.9
+psc_part,bench_workload_start_ns,1076.9
+psc_part,cell_area_um2,4024.34
+psc_part,core_area_um2,17442.8
+psc_part,die_area_um2,18020.4
+psc_part,excepted_endpoints,0
+psc_part,exceptions,1
+psc_part,hold_slack_ns,0.004575
+psc_part,period_ns,0.888888
+psc_part,power_mw,31.2469
+psc_part,setup_slack_ns,0.032316
+psc_part,synth_cells,16108
+psc_part,timed_endpoints,30758
+psc_part,wire_length_um,211086
