@@ -152,7 +152,7 @@ top-early: $(TOP)/synth/synth.v
 .PHONY: top-ci
 top-ci: top-early check-top-floorplan check-top-floorplan-fails
 
-# the small picture in the README, from the placed top
+# the small picture in the README, from the routed top
 .PHONY: readme-picture
-readme-picture: $(TOP)/3_3_detail.odb flow/psc_top/image.tcl
-	$(call logged,$(TOP)/logs/readme_picture.log,$(top_layout_settings) IMAGE_DEF=$(TOP)/3_3_detail.def IMAGE_PNG=$(abspath doc/psc_top.png) IMAGE_RESOLUTION=0.25 $(VIEWER_RUN) flow/psc_top/image.tcl)
+readme-picture: $(TOP)/final.odb flow/psc_top/image.tcl
+	$(call logged,$(TOP)/logs/readme_picture.log,$(top_layout_settings) IMAGE_DEF=$(TOP)/final.def IMAGE_PNG=$(abspath doc/psc_top.png) IMAGE_RESOLUTION=0.25 $(VIEWER_RUN) flow/psc_top/image.tcl)
