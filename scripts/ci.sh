@@ -40,6 +40,10 @@ step top_flow make THREADS="$jobs" top-ci
 # four-state run of the RTL and scan shift through every stitched chain, each with its fault case
 step own_checks make THREADS="$jobs" checks
 
+# the bad cases of the target check and of the read latency check, whose own runs need the
+# final layouts that make signoff builds
+step own_check_cases make THREADS="$jobs" check-targets-fails latency-routed-fails
+
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"
