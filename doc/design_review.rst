@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by readers who had no part in
 writing it, who worked concrete cases through it and recomputed its budgets.
-A second read of the plan added cases C1 to C4. Each row gives the failing
+A second read of the plan added cases C1 to C4, and a read of the port
+budgets and the ungated port registers added D1 and D2. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -173,4 +174,28 @@ and the test or run that covers it. Bench runs are named by their
      - The partition's sign-off is fed only at the points where the top's
        M7 straps cross its M6 straps, and the M7 pitch makes those points
        the same in all four orientations.
-     - partition sign-off ``ir`` with those source points (not yet run)
+     - partition sign-off ``ir`` with those source points: 0.64% on VDD and
+       0.75% on VSS against 1.0% (:doc:`../runs/psc_part_second_pass`)
+   * - D1
+     - The plan took the 27 ps of setup uncertainty from the top's share
+       although the partition's constraints already hold it, and counted
+       the derate as 30 ps where 5% of some 300 ps is 15 ps. The top's
+       shares were understated by 27 ps on each edge and 54 ps on the
+       crossbar hop.
+     - low
+     - The plan now gives 638.9 ps into a partition, 738.9 ps out of one
+       and 515.9 ps for the crossbar hop, each less at most 27 ps of
+       derate on the clock paths past their common point.
+     - flat timing of both levels (:doc:`../runs/flat_timing`): 270.1 ps
+       spare into a partition and 348.1 ps on the crossbar hop at SS
+   * - D2
+     - The registers that take a partition's input pins load every cycle,
+       which departs from clock gating throughout: 636 flip-flops in each
+       partition are clocked without a gate, 2.1 mW more on the workload.
+       No consumer uses a value taken while its valid bit is low.
+     - low
+     - None. A gate's enable would have to settle ahead of the gate's own
+       clock, and no input budget leaves time for that; the stage behind
+       each of these registers is gated by the valid bit taken with them.
+     - bench, all runs; partition sign-off ``power`` 31.2 mW and ``ir``
+       (:doc:`../runs/psc_part_second_pass`)

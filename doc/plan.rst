@@ -571,18 +571,20 @@ buffer and hold cells. With 150 ps on both sides, OCV derates left some
 inputs a window between hold at the fast corner and setup at the slow one
 narrower than one hold buffer.
 
-At the top, a period of 888.888 ps less 27 ps of uncertainty leaves
-861.9 ps. A path from a top register into a partition keeps 861.9 - 250
-= 611.9 ps, and one out of a partition 711.9 ps, each less about 30 ps of
-derate on the clock paths that launch and capture but do not share (5% of
-some 300 ps). The crossbar hop keeps 861.9 - 150 - 250 - 30, about 430 ps,
-for the wires to the center, the crossbar multiplexers and the wires back.
-Flat timing of both levels with 150 ps on each side left the top at least
-258 ps spare on paths into a partition and 324 ps on the crossbar hop at
-the slow corner, which these budgets take 100 ps from. The top tree clocks
-each partition's clock pin early by the partition's own insertion delay, so
-that registers on both sides of an edge are clocked together and these
-budgets hold as counted.
+The partition's constraints hold the 27 ps of setup uncertainty inside its
+own share, so an output reaches its pin at most 123 ps after the mean and
+an input may arrive up to 638.9 ps after it. A path from a top register
+into a partition therefore keeps 638.9 ps, and one out of a partition
+888.888 - 123 - 27 = 738.9 ps, since the top's register takes the
+uncertainty there. The crossbar hop keeps 638.9 - 123 = 515.9 ps for the
+wires to the center, the crossbar multiplexers and the wires back. Each
+loses up to about 27 ps of derate, 5% of the launching and the capturing
+clock paths past their common point. Flat timing of both levels with
+150 ps on each side left the top at least 258 ps spare on paths into a
+partition and 324 ps on the crossbar hop at the slow corner, which these
+budgets take 100 ps from. The top tree clocks each partition's clock pin
+early by the partition's own insertion delay, so that registers on both
+sides of an edge are clocked together and these budgets hold as counted.
 
 The top's own ports take the budgets of the specification, from the mean
 register arrival in ``func``: AXI4 445 ps, eye position 355 ps, compositor
