@@ -86,9 +86,8 @@ the four instances:
 The partition's registers are clocked 4.4 to 5.4 ps ahead of the top's
 mean at SS, so the top's tree balances the partition clock pins as
 planned. Hold between the partition's own registers is 6.9 ps at FF both in
-flat timing and in the partition's timing alone (the same path, a scan
-input in ``u_lane_coord``'s tile queue alone and an extraction pair in flat
-timing, within 0.1 ps), so the flat context costs the partition no hold
+flat timing and in the partition's timing alone (a scan input of the
+tile queue alone, one of an extraction pair in flat timing, within 0.1 ps), so the flat context costs the partition no hold
 here. The worst hold of all is a top input port
 (``scan_in[0]``) with its minimum input delay of 0.
 
