@@ -609,3 +609,28 @@ straps over each partition are symmetric about its vertical center line, so
 the crossings fall at the same partition coordinates in all four
 placements. Macro power is 2.0 mW per 256x128 bank and 0.6 mW per mesh
 SRAM at full activity, an estimate, because the SRAM models are abstract.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8b0b2b7, with the outline of each level fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``psc_part``, each of four
+     - 122.688
+     - 146.880
+     - 18,020.41
+   * - ``psc_top``, die
+     - 305.640
+     - 305.640
+     - 93,415.81
+
+Both levels were signed off on this RTL and outline. A later change to the
+RTL needs a reason from a report, a review or a failing test, and keeps the
+outline.

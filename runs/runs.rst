@@ -157,7 +157,7 @@ figures to it when run with ``--record``, as ``make signoff`` does.
      - 9,741 (55.8%)
      - :doc:`psc_part_second_pass`
    * - routed, inputs keep 250 ps, ECO settles port paths
-     - same
+     - same RTL, at freeze
      - sign-off, SIGNOFF PASS
      - +32.3
      - 0
@@ -245,3 +245,13 @@ the arms.
      - 0
      - 4,712 (27.7%)
      - :doc:`psc_top_back_end`
+   * - back end on the signed-off partition's views, allow and crossing entries
+     - RTL at freeze
+     - GDS, sign-off, SIGNOFF PASS
+     - 58.3 (sign-off)
+     - 0
+     - 2.7 (sign-off)
+     - 0 over full capacity, 11 gcell edges 1 track over the adjusted
+     - 0
+     - 4,609 (27.1%)
+     - :doc:`psc_top_signoff`

@@ -21,3 +21,26 @@ psc_part,setup_slack_ns,0.032316
 psc_part,synth_cells,16108
 psc_part,timed_endpoints,30758
 psc_part,wire_length_um,211086
+psc_top,bench_cycles,19288
+psc_top,bench_fill_beats_per_tile,224.9
+psc_top,bench_mean_footprint_height,39
+psc_top,bench_mean_footprint_width,39.06
+psc_top,bench_most_outstanding_bursts,16
+psc_top,bench_peak_pixels_per_cycle,4
+psc_top,bench_pixels_per_cycle,3.398
+psc_top,bench_read_latency_cycles,6
+psc_top,bench_workload_end_ns,18220.9
+psc_top,bench_workload_start_ns,1076.9
+psc_top,cell_area_um2,4609.25
+psc_top,core_area_um2,93415.8
+psc_top,die_area_um2,93415.8
+psc_top,excepted_endpoints,15700
+psc_top,exceptions,13
+psc_top,hold_slack_ns,0.002712
+psc_top,max_delays_ns,10.8889
+psc_top,period_ns,0.888888
+psc_top,power_mw,166.7
+psc_top,setup_slack_ns,0.058273
+psc_top,synth_cells,20321
+psc_top,timed_endpoints,42296
+psc_top,wire_length_um,408671
