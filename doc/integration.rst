@@ -77,3 +77,39 @@ spreads over the die. The static drop budget of 3% is split 1.0% to the
 partitions and 2.0% to the top. The macro power used for that budget,
 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at full activity,
 is an estimate, because the SRAM models are abstract.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels in ``build/handoff``,
+with a SHA-256 manifest. The chip uses those of ``psc_top``. The
+partition's views are there for flat timing and for a later change inside
+the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``psc_top.gds``
+     - layout with the partitions' own layouts merged in; the SRAMs are
+       black boxes, as the kit ships no layout for them
+   * - ``psc_top.lef``
+     - abstract: pins, supply straps, every routing layer blocked over the
+       die
+   * - ``psc_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models, each written with that corner alone loaded and from
+       constraints without a driving cell on the clocks
+   * - ``psc_top.v``, ``psc_top.spef``
+     - final netlist (partitions as ``psc_part`` instances) and its
+       parasitics
+   * - ``constraints/``
+     - the ``func`` and ``shift`` constraints; ``func.sdc`` and
+       ``shift.sdc`` add the clock drivers to ``func_views.sdc`` and
+       ``shift_views.sdc``
+
+The timing models come from the routed top with the partitions' own
+models. The block's registers are clocked a mean 262 ps after its ``clk``
+pin at SS, and its port budgets count from that mean, so the chip's tree
+should drive ``clk`` early by the insertion delay that the model of each
+corner gives, as the top does for its partitions.
