@@ -128,6 +128,11 @@ $(PART_VIEWS)/psc_part_%.lib: $(PART)/final.odb flow/psc_part/views.tcl constrai
 $(PART_VIEWS)/psc_part.lef: $(PART_VIEWS)/psc_part_slow.lib
 	@test -f $@
 
+# the routed partition's picture in its run record
+.PHONY: part-picture
+part-picture: $(PART)/final.odb flow/common/image.tcl
+	$(call logged,$(PART)/logs/part_picture.log,PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(PART_MACROS)' IMAGE_DEF=$(PART)/final.def IMAGE_PNG=$(abspath doc/psc_part.png) IMAGE_RESOLUTION=0.2 $(VIEWER_RUN) flow/common/image.tcl)
+
 .PHONY: part-final part-views
 part-final: $(PART)/final.odb $(PART)/final.gds $(PART)/psc_part_routed.png
 part-views: $(PART_VIEWS)/psc_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/psc_part_$(corner).lib)

@@ -72,6 +72,12 @@ inputs the ECO's input passes found nothing to do.
 Sign-off
 --------
 
+.. image:: ../doc/psc_part.png
+   :width: 320
+   :alt: routed partition, banks along the north edge, pins on the east and south edges
+
+The routed partition (``make part-picture``).
+
 Whole run with ``--record`` at commit 9779d4c, on the layout built from the
 files of commit 05841c9, which later commits left unchanged::
 
