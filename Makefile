@@ -176,14 +176,19 @@ $(PART_EQUIV)/report.json: $(PART_EQUIV)/in/netlist.v $(PART_EQUIV)/in/reference
 	$(call logged,$(PART)/logs/equivalence.log,cd "$$(realpath $(PART_EQUIV))" && $(EQUIVALENCE_RUN) job.yaml)
 
 # feed points of the partition's supply for its sign-off, where the top's M7 straps cross the M6
-# straps; the script stops if a strap has no mirror about the center line
-.PHONY: part-power-sources
-part-power-sources: $(PART)/2_5_pdn.odb scripts/power_sources.tcl
-	@$(check_env) SOURCES_DEF=$(PART)/2_5_pdn.def SOURCES_TOML=$(PART)/power_sources.toml $(VIEWER_RUN) scripts/power_sources.tcl \
+# straps; the script stops if a strap has no mirror about the center line. Sign-off compares the
+# built file with the committed copy, which part-power-sources writes.
+$(PART)/power_sources.toml: $(PART)/2_5_pdn.odb scripts/power_sources.tcl
+	@$(check_env) SOURCES_DEF=$(PART)/2_5_pdn.def SOURCES_TOML=$@ $(VIEWER_RUN) scripts/power_sources.tcl \
 	    > $(PART)/logs/power_sources.log 2>&1 || { grep -v "^\[INFO" $(PART)/logs/power_sources.log | tail -20; exit 1; }
 	@grep -E "^(partition|M7|M6|power sources)" $(PART)/logs/power_sources.log
-	@echo "feed points in $(PART)/power_sources.toml"
-	@cp $(PART)/power_sources.toml signoff/psc_part_power.toml
+
+.PHONY: part-power-sources
+part-power-sources: $(PART)/power_sources.toml
+	@cp $< signoff/psc_part_power.toml
+	@echo "feed points in $< and signoff/psc_part_power.toml"
+
+part: $(PART)/power_sources.toml
 
 # the early sign-off run on the stitched placement
 .PHONY: part-early
