@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements by readers who had no part in
 writing it, who worked concrete cases through it and recomputed its budgets.
 A second read of the plan added cases C1 to C4, and a read of the port
-budgets and the ungated port registers added D1 and D2. Each row gives the failing
-case, its severity, the fix now in the specification or the reason for none,
+budgets and the ungated port registers added D1 and D2. Each row gives the
+failing case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
 
@@ -90,6 +90,8 @@ and the test or run that covers it. Bench runs are named by their
      - Budgets from the mean register arrival; the top tree offsets each
        partition's clock pin by its insertion delay.
      - flat timing across both levels at SS and FF in both modes
+       (:doc:`../runs/flat_timing`): partition registers 4.4 to 5.4 ps
+       ahead of the top's mean at SS, every edge met
    * - R11
      - ``pix_ready`` fanning out to every data enable leaves too little of
        its 282 ps.
