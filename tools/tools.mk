@@ -5,7 +5,7 @@ SYNTHESIS_REFERENCE = $(SYNTHESIS) ref --threads $(THREADS)
 
 # layout, and the open layout viewer for pictures
 LAYOUT := laypnr
-LAYOUT_RUN = $(LAYOUT) -exit
+LAYOUT_RUN = LAYOUT_EXTENSIONS=tools/layout.tcl $(LAYOUT) -exit
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -threads $(THREADS) -exit
 
