@@ -62,7 +62,7 @@ endef
 # $(call layout_stage,FOLDER,SCRIPT FOLDER,STAGE,SCRIPT,PREVIOUS STAGE,INPUT FILES,SETTINGS)
 define layout_stage
 $(1)/stamps/$(3): FORCE $(1)/stamps/$(5)
-	$$(call stage_stamp,$$@,$(1)/stamps/$(5) flow/common/setup.tcl $(2)/settings.tcl $(2)/$(4).tcl $(6),$(7) $$(versions))
+	$$(call stage_stamp,$$@,$(1)/stamps/$(5) flow/common/setup.tcl tools/layout.tcl $(2)/settings.tcl $(2)/$(4).tcl $(6),$(7) $$(versions))
 
 $(1)/$(3).odb: $(1)/stamps/$(3) $(if $(filter synth,$(5)),$(1)/synth/synth.v,$(1)/$(5).odb)
 	$$(call logged,$(1)/logs/$(3).log,$(7) THREADS=$$(THREADS) $$(LAYOUT_RUN) $(2)/$(4).tcl)

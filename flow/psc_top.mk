@@ -66,7 +66,7 @@ top_layout_settings = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP) MACROS='$(TO
     NETLIST=$(TOP)/synth/synth.v PART_LEF=$(PART_VIEW_LEF) PART_LIB_SLOW=$(PART_VIEW_LIB_SLOW) \
     PART_LIB_TYPICAL=$(PART_VIEW_LIB_TYPICAL) PART_LIB_FAST=$(PART_VIEW_LIB_FAST)
 top_layout_env = $(top_layout_settings) THREADS=$(THREADS)
-top_flow_files = flow/common/setup.tcl flow/psc_top/setup.tcl flow/psc_top/settings.tcl $(TOP_SDC)
+top_flow_files = flow/common/setup.tcl tools/layout.tcl flow/psc_top/setup.tcl flow/psc_top/settings.tcl $(TOP_SDC)
 
 # $(call top_stage,STAGE,SCRIPT,PREVIOUS STAGE,FURTHER INPUT FILES)
 define top_stage

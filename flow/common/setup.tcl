@@ -2,6 +2,12 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
+# The layout tool's own additions to OpenROAD's commands are defined in the file that
+# LAYOUT_EXTENSIONS names; without it, the scripts run OpenROAD's commands alone.
+if {[info exists ::env(LAYOUT_EXTENSIONS)] && $::env(LAYOUT_EXTENSIONS) ne ""} {
+    source $::env(LAYOUT_EXTENSIONS)
+}
+
 # kit views: both threshold flavours, the slow, typical and fast corners; the typical one
 # serves only sessions that load it alone
 set lib_dir $platform_dir/lib/NLDM
@@ -234,7 +240,11 @@ proc repair_hold {margin input_margin} {
     set worst [worst_hold_slack]
     puts "worst hold slack: $worst"
     if {$input_margin ne "" && $worst ne "" && $worst < $input_margin} {
-        repair_timing -hold -hold_margin $input_margin -hold_missed_only -max_buffer_percent 40
+        if {[llength [info commands repair_hold_missed_only]]} {
+            repair_hold_missed_only $input_margin 40
+        } else {
+            repair_timing -hold -hold_margin $input_margin -max_buffer_percent 40
+        }
     }
 }
 
