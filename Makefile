@@ -215,3 +215,4 @@ include flow/targets.mk
 include flow/flat_timing.mk
 include tests/routed.mk
 include flow/signoff.mk
+include flow/pins.mk

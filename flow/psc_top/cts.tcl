@@ -63,12 +63,16 @@ proc free_place {name layer x1 y1 x2 y2 steps} {
     lassign [pin_size $layer] width height
     set cx [expr {($x1 + $x2) / 2}]
     set cy [expr {($y1 + $y2) / 2}]
-    # the pin keeps its outer edge on the die edge
+    # The pin keeps its outer edge on the die edge. The pin is drawn half its size, rounded up,
+    # on each side of its centre, so an odd size is halved upwards here too, or the pin would
+    # reach 1 nm past the die.
     set die [[ord::get_db_block] getDieArea]
     if {$vertical} {
-        set cy [expr {$y1 == [$die yMin] ? [$die yMin] + $height / 2 : [$die yMax] - $height / 2}]
+        set half [expr {($height + 1) / 2}]
+        set cy [expr {$y1 == [$die yMin] ? [$die yMin] + $half : [$die yMax] - $half}]
     } else {
-        set cx [expr {$x1 == [$die xMin] ? [$die xMin] + $width / 2 : [$die xMax] - $width / 2}]
+        set half [expr {($width + 1) / 2}]
+        set cx [expr {$x1 == [$die xMin] ? [$die xMin] + $half : [$die xMax] - $half}]
     }
     for {set step 0} {$step <= $steps} {incr step} {
         foreach sign {1 -1} {
