@@ -213,6 +213,7 @@ include tests/checks.mk
 # targets that the sign-off command does not measure, and the whole sign-off with hand-off views
 include flow/targets.mk
 include flow/flat_timing.mk
+include flow/exceptions.mk
 include tests/routed.mk
 include flow/signoff.mk
 include flow/pins.mk
