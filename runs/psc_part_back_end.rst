@@ -12,7 +12,7 @@ register.
 Clock tree
 ----------
 
-The tree is built of SLVT buffers with ``-max_skew`` 25 ps, clock wires
+The tree is built of SLVT buffers with a skew bound of 25 ps, clock wires
 estimated on M5, and the banks taken off the clock net while it is built.
 Each bank is then clocked through a buffer of its own, fed from the nearest
 net of the tree that drives clock gates and lies ahead of every gate, so that

@@ -198,7 +198,7 @@ stage is the register in the first stage's fan-out whose name has ``stage2``
 in place of ``stage1``.
 
 The mirrored partition copies could not be snapped to the top's tracks as a
-whole (MPL-0005 from ``place_macro``), so they were first placed exactly in
+whole (``place_macro`` refused the snap), so they were first placed exactly in
 their corners. Each copy now moves toward the center by less than a track pitch
 to the position that puts the most pins on track.
 

@@ -240,8 +240,8 @@ proc repair_hold {margin input_margin} {
     set worst [worst_hold_slack]
     puts "worst hold slack: $worst"
     if {$input_margin ne "" && $worst ne "" && $worst < $input_margin} {
-        if {[llength [info commands repair_hold_missed_only]]} {
-            repair_hold_missed_only $input_margin 40
+        if {[llength [info commands repair_missed_hold]]} {
+            repair_missed_hold $input_margin 40
         } else {
             repair_timing -hold -hold_margin $input_margin -max_buffer_percent 40
         }

@@ -159,8 +159,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_slew 50
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+if {[llength [info commands bounded_clock_tree]]} {
+    bounded_clock_tree $clock_max_skew $clock_max_slew {*}$tree_options
+} else {
+    clock_tree_synthesis {*}$tree_options
+}
 
 # Each SRAM is clocked through a buffer of its own beside its pin, fed from the nearest net of the
 # register tree that drives clock gates and has no gate ahead of it. The SRAM then takes its

@@ -1,10 +1,19 @@
 source flow/psc_top/setup.tcl
 source flow/psc_top/clock_report.tcl
 
+# extraction for timing, with the layout tool's coupling setting where it has one
+proc extract_routed {} {
+    if {[llength [info commands extract_for_timing]]} {
+        extract_for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    } else {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    }
+}
+
 read_stage $build_dir/5_2_route.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed
 read_constraints_after_tree
 report_stage 5_3_eco_before
 report_partition_clocks 5_3_eco_before
@@ -91,7 +100,7 @@ if {$setup < 0 || $hold < 0 || $limit_violations} {
 }
 save_stage 5_3_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed
 read_constraints_after_tree
 check_top_constraints
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -29,9 +29,8 @@ proc check_top_constraints {} {
         with_output_to_variable text { check_setup -verbose }
         set kind ""
         foreach line [split $text \n] {
-            # The partition's extracted views warn of its pins that the top ties or joins, whose
-            # joint switching no model can show. That leaves no gap in the constraints.
-            if {[regexp {^\[WARNING STA-379[23]\]} $line]} continue
+            # warnings on partition view pins that the top ties or joins, which leave no gap
+            if {[llength [info commands benign_setup_warning]] && [benign_setup_warning $line]} continue
             if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} continue
             if {![regexp {^\s+(\S+)$} $line -> name]} {
                 if {[string trim $line] ne ""} { error "mode $mode: $line" }
