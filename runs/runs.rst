@@ -255,3 +255,13 @@ the arms.
      - 0
      - 4,609 (27.1%)
      - :doc:`psc_top_signoff`
+   * - ``make signoff`` from a clean checkout, outline in the limits, top pins inside the die
+     - RTL at freeze
+     - GDS, sign-off of both levels, SIGNOFF PASS
+     - 32.3 (partition), 58.3 (top)
+     - 0
+     - 4.6 (partition), 2.7 (top)
+     - not read
+     - 0
+     - 4,609 (top)
+     - :doc:`closure_signoff`
