@@ -251,9 +251,9 @@ which the script stops on::
 
     exception endpoints: FAIL: build/exceptions/bad/func.sdc:2 covers 1 endpoints of paths within one clock (u_axi_read.pin_data[0]$_DFF_P_/D first)
 
-Two findings are left open. The comment above the reset exceptions says that
-the raw pin enters both stages of its synchronizer. In the netlist, as in
-``psc_reset_sync``, it enters only the first. Also, the partition's timing
+The comment above the reset exceptions said that the raw pin enters both
+stages of its synchronizer. In the netlist, as in ``psc_reset_sync``, it
+enters only the first, and the comment now says so. The partition's timing
 views have no arc on ``scan_en``, so the top's ``shift`` timing ends the
 scan enable tree at the top's own 7,322 SE pins and does not time the four
 partition pins. The flat timing in ``shift`` does time that tree, up to the

@@ -42,10 +42,10 @@ set_output_delay {*}$pclk_edge -max 4500 [get_ports -filter "direction == output
 set_output_delay {*}$pclk_edge -min 0 [get_ports -filter "direction == output" apb_*]
 
 # resets
-# rst_n and presetn are asynchronous at the pin and reach only their two-stage synchronizers
-# (psc_reset_sync), where the raw pin enters both stages. Each path is bounded to one functional
-# period of the synchronizer's clock, clock latency aside, so that an assertion reaches the
-# synchronized reset within two edges, and hold is not checked on an asynchronous pin.
+# rst_n and presetn are asynchronous at the pin and reach only the first stage of their two-stage
+# synchronizers (psc_reset_sync). Each path is bounded to one functional period of the
+# synchronizer's clock, clock latency aside, so that an assertion reaches the synchronized reset
+# within two edges, and hold is not checked on an asynchronous pin.
 set_max_delay 888.888 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
