@@ -217,3 +217,4 @@ include flow/exceptions.mk
 include tests/routed.mk
 include flow/signoff.mk
 include flow/pins.mk
+include flow/accounting.mk

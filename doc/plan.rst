@@ -345,11 +345,13 @@ sustained rate is
 
 ``RB_ENTRIES`` is 16, in ``psc_pkg``. At least 10 entries are needed to
 keep one group per cycle with both reserve stages spent (loop 10), where
-four would give 0.5 groups or 2.0 pixels per cycle. Within 10 to 16 the
-value was set once, after the first synthesis, to bring the partition
-nearest its planned 22,000 cells. That synthesis gave 13,958 cells at 10
-entries, and every value in the range stays below the plan, so the largest
-was taken (16,083 cells after the lane's adders were rebuilt).
+four would give 0.5 groups or 2.0 pixels per cycle. The value was chosen
+after the first synthesis, which gave 13,958 cells at 10 entries against
+the estimate of 22,000 cells for the partition. Every value from 10 to 16
+stayed below that estimate, and 16 was taken. The estimate is of placed
+cells, however, and layout adds about 7,300 cells to the partition, so the
+six entries above 10 are storage that the rate does not use (720
+flip-flops in each partition, see `Sizes`_).
 
 The coordinate requests and the filtered pixels use credit loops of their
 own, with queues at the top of 8 and 12 entries (``COORD_FIFO_DEPTH``,
@@ -486,6 +488,418 @@ The top holds ``psc_apb_regs``, ``psc_eye_intake``, ``psc_axi_read``,
 ``psc_mesh_store`` with the eight mesh SRAMs, ``psc_blender``,
 ``psc_tile_sched``, ``psc_coalescer``, ``psc_xbar`` and ``psc_pixel_out``.
 
+Sizes
+-----
+
+Before the RTL, the assembled design was estimated at about 102,000 cells
+and 24 SRAMs as placed, 22,000 cells for each partition and 14,000 for the
+top. The measured counts below are of standard cells, with the SRAMs and
+the partitions counted apart.
+
+.. list-table:: Cells of the assembled design
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - After synthesis
+     - As placed
+   * - ``psc_part``, each of four
+     - 22,000
+     - 16,108
+     - 23,420
+   * - ``psc_top``
+     - 14,000
+     - 20,321
+     - 28,187
+   * - assembled
+     - 102,000
+     - 84,753
+     - 121,867
+
+As placed, the assembled design has 121,867 cells and 24 SRAMs, 19% more
+than the estimate. Each partition comes within 7% of its estimate, and the
+rest of the difference is in the top.
+
+The counts were made by ``make cell-accounting`` on layouts built from the
+files of commit 4175fbd, the same layouts as that commit's sign-off run
+(``runs/closure_signoff.rst``). After synthesis counts the synthesized netlist. As
+placed counts the routed database after the ECO step, the last before fill,
+whose cells the final layout keeps. Tap and end cells are left out (2,936
+in the partition and 4,236 in the top). Each total equals that of the
+stage's own cell report.
+
+A flip-flop or clock gate belongs to the unit whose instance contains it.
+Any other cell from synthesis belongs to the unit whose flip-flops, clock
+gates or macros it feeds. A cell that feeds several units, or only ports and
+partition pins, belongs to the unit whose registers drive it, as the read
+master's beat multiplexers and the crossbar's multiplexers do. The few cells
+that neither rule places are shared. Cells that layout adds are listed by
+kind. Flip-flops and clock gates are the same after synthesis and as placed.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: Cells of one ``psc_part``
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Clock gates
+     - Other, synthesis
+     - Other, placed
+     - Cells, synthesis
+     - Cells, placed
+   * - ``psc_part``
+     - 1
+     - 0
+     - 5
+     - 1
+     - 6
+     - 2
+   * - ``u_bank_array``
+     - 1,472
+     - 9
+     - 957
+     - 930
+     - 2,438
+     - 2,411
+   * - ``u_extract``
+     - 248
+     - 4
+     - 2,129
+     - 2,129
+     - 2,381
+     - 2,381
+   * - ``u_lane_coord``
+     - 1,577
+     - 42
+     - 3,785
+     - 3,781
+     - 5,404
+     - 5,400
+   * - ``u_return_buffer``
+     - 2,210
+     - 17
+     - 1,547
+     - 1,515
+     - 3,774
+     - 3,742
+   * - ``u_bilinear``
+     - 273
+     - 3
+     - 1,824
+     - 1,824
+     - 2,100
+     - 2,100
+   * - shared logic
+     - 0
+     - 0
+     - 4
+     - 4
+     - 4
+     - 4
+   * - tie cells
+     - 0
+     - 0
+     - 1
+     - 38
+     - 1
+     - 38
+   * - clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 239
+     - 0
+     - 239
+   * - port buffers
+     - 0
+     - 0
+     - 0
+     - 963
+     - 0
+     - 963
+   * - repair buffers and inverters
+     - 0
+     - 0
+     - 0
+     - 1,141
+     - 0
+     - 1,141
+   * - hold cells
+     - 0
+     - 0
+     - 0
+     - 4,999
+     - 0
+     - 4,999
+   * - total
+     - 5,781
+     - 75
+     - 10,252
+     - 17,564
+     - 16,108
+     - 23,420
+
+.. list-table:: Storage of ``psc_part``
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Unit
+     - Storage
+     - Needed for
+   * - ``psc_part``
+     - the registered reset (``rst_q``)
+     - reset of the partition
+   * - ``u_bank_array``
+     - four 256x128 banks, the bank command and lane select registers, the
+       fill register (268 bits), the two-word write buffer of each bank
+       (8 x 136 bits)
+     - stages 2 and 3 of the read pipeline, and fill writes with no ready
+       signal across the partition edge (`Window buffer`_)
+   * - ``u_extract``
+     - the extraction register, four texel pairs (240 bits)
+     - stage 4, which drives ``texel_out``
+   * - ``u_lane_coord``
+     - the tile input register, two tile descriptors (2 x 190 bits), the
+       coordinate pipeline in carry-save form, 32 fractions of 8 bits
+     - a descriptor arrives while the tile before it runs, and each
+       fraction waits for its texels
+   * - ``u_return_buffer``
+     - the lane input register, 16 entries of four texels (1,920 bits),
+       the filter input register
+     - stages 5 and 6 and the credit loop, which needs 10 entries
+       (`Credits and sustained rate`_)
+   * - ``u_bilinear``
+     - two carry-save stages and the pixel output register
+     - the filter at one pixel per cycle
+
+The synthesized partition is 27% below its estimate, and layout adds 7,312
+cells to it, 4,999 of them hold cells. The six return-buffer entries above
+the 10 that the credit loop needs hold 720 flip-flops.
+
+Top
+~~~
+
+.. list-table:: Cells of ``psc_top``, the partitions aside
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Clock gates
+     - Other, synthesis
+     - Other, placed
+     - Cells, synthesis
+     - Cells, placed
+   * - ``psc_top``
+     - 0
+     - 0
+     - 30
+     - 26
+     - 30
+     - 26
+   * - ``u_reset_sync``
+     - 2
+     - 0
+     - 5
+     - 5
+     - 7
+     - 7
+   * - ``u_preset_sync``
+     - 2
+     - 0
+     - 1
+     - 1
+     - 3
+     - 3
+   * - ``u_apb_regs``
+     - 677
+     - 11
+     - 796
+     - 797
+     - 1,484
+     - 1,485
+   * - ``u_eye_intake``
+     - 236
+     - 5
+     - 264
+     - 264
+     - 505
+     - 505
+   * - ``u_axi_read``
+     - 838
+     - 19
+     - 1,249
+     - 1,241
+     - 2,106
+     - 2,098
+   * - ``u_mesh_store``
+     - 100
+     - 4
+     - 402
+     - 398
+     - 506
+     - 502
+   * - ``u_blender``
+     - 378
+     - 16
+     - 852
+     - 800
+     - 1,246
+     - 1,194
+   * - ``u_tile_sched``
+     - 979
+     - 22
+     - 3,240
+     - 3,132
+     - 4,241
+     - 4,133
+   * - ``u_coalescer``
+     - 1,877
+     - 136
+     - 3,376
+     - 3,359
+     - 5,389
+     - 5,372
+   * - ``u_xbar``
+     - 76
+     - 0
+     - 1,180
+     - 1,116
+     - 1,256
+     - 1,192
+   * - ``u_pixel_out``
+     - 1,879
+     - 65
+     - 1,580
+     - 1,578
+     - 3,524
+     - 3,522
+   * - shared logic
+     - 0
+     - 0
+     - 22
+     - 22
+     - 22
+     - 22
+   * - tie cells
+     - 0
+     - 0
+     - 2
+     - 94
+     - 2
+     - 94
+   * - clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 331
+     - 0
+     - 331
+   * - port buffers
+     - 0
+     - 0
+     - 0
+     - 522
+     - 0
+     - 522
+   * - repair buffers and inverters
+     - 0
+     - 0
+     - 0
+     - 2,552
+     - 0
+     - 2,552
+   * - logic remapped by repair
+     - 0
+     - 0
+     - 0
+     - 252
+     - 0
+     - 252
+   * - hold cells
+     - 0
+     - 0
+     - 0
+     - 4,375
+     - 0
+     - 4,375
+   * - total
+     - 7,044
+     - 278
+     - 12,999
+     - 20,865
+     - 20,321
+     - 28,187
+
+The eight mesh SRAMs are in ``u_mesh_store`` and are not counted as cells.
+
+.. list-table:: Storage of ``psc_top``
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Unit
+     - Storage
+     - Needed for
+   * - ``psc_top``
+     - none
+     - buffers of constant outputs
+   * - ``u_reset_sync``, ``u_preset_sync``
+     - two reset synchronizers of two stages
+     - `Clocks, resets and modes`_
+   * - ``u_apb_regs``
+     - the configuration registers, and the configuration and status each
+       held on both sides of its handshake (514 bits)
+     - a frame runs on one complete configuration, and status reads
+       complete whatever the state of ``clk`` (`Configuration transfer`_)
+   * - ``u_eye_intake``
+     - the input register, the latest position of each eye and the
+       frame's position (4 x 48 bits)
+     - `Eye position and mesh select`_
+   * - ``u_axi_read``
+     - the R channel pin register and one skid entry (2 x 256 bits), 16
+       outstanding bursts (16 x 15 bits)
+     - a registered ``m_axi_rready``, and bursts enough to cover a read
+       latency of about 110 cycles (:doc:`integration`)
+   * - ``u_mesh_store``
+     - eight 256x32 mesh SRAMs, the write data of a beat and the row
+       requests
+     - `Mesh format and fetch`_
+   * - ``u_blender``
+     - the eight corner values of a vertex and the blend pipeline
+     - `Trilinear blend`_
+   * - ``u_tile_sched``
+     - two tile descriptors (2 x 178 bits) and the footprint pipeline
+     - a descriptor reaches the lanes ahead of its tile
+   * - ``u_coalescer``
+     - coordinate queues of 8 entries (4 x 8 x 14 bits), the next and the
+       current group, the fill register (256 bits), a mirror of every
+       write buffer, return-buffer credits, the issue registers and 16
+       latency counts (128 bits)
+     - `Coalescer`_, stage 1 of the read pipeline and the latency
+       read-out
+   * - ``u_xbar``
+     - the selects, delayed by three cycles
+     - the crossbar hop, whose multiplexers are counted here
+   * - ``u_pixel_out``
+     - pixel queues of 12 entries with their input registers
+       (4 x 13 x 30 bits), the output register and the skid entry
+       (2 x 120 bits)
+     - pixel credits, and ``pix_ready`` reaching only the output stage
+       (`Output stage`_)
+
+The top is about twice its estimate of 14,000 cells for two reasons of
+about equal weight. First, synthesis already gives 20,321 cells, 6,321 above
+the estimate. About 4,000 of its 7,044 flip-flops are wide storage that the
+specification places at the top: the pixel queues with their input
+registers (1,560), the read master's pin register, skid entry and burst
+table (752), the handshake registers of configuration and status (514), the
+coordinate queues (448), the two tile descriptors (356), the fill register
+(256) and the latency counts (128). The coalescer and the tile scheduler
+add 6,600 logic cells of lane decode, conflict checks, write-buffer tracking
+and footprint arithmetic. Second, layout adds 7,866 cells, of which 4,375
+are hold cells and 2,552 repair buffers and inverters.
+
 Floorplan
 ---------
 
@@ -494,7 +908,7 @@ north-west in R0, ``u_part1`` north-east in MY, ``u_part2`` south-west in MX
 and ``u_part3`` south-east in R180, so that every copy faces the center with
 the same pins. The R0 master has its pins on its east and south edges only.
 The busy buses (``texel_out``, ``texel_in``, ``fill_``, ``bank_``, ``tile_``,
-907 pins) stand on the east edge within 61 um of the inner corner, because
+907 pins) stand on the east edge within 61.08 um of the inner corner (the 1.08 um core margin and a 60 um span), because
 that edge faces the wide arm. The south edge carries the low-rate buses
 (``coord_``, ``credit_``, ``pixel_``, ``scan_``), ``rst_n`` and the clock.
 
@@ -513,7 +927,8 @@ layers of one direction at once. The partition's width is a multiple of
      - Value
      - Derivation
    * - partition cells
-     - 16,083 after synthesis, 9,233 um2 placed with the banks
+     - 16,108 after synthesis and 23,420 as placed (estimate 22,000),
+       9,233 um2 placed with the banks
      - banks 5,618 um2, cells 2,812 um2, scan flops 421 um2, taps, port
        buffers and repair 383 um2
    * - partition core at 53%
@@ -534,8 +949,8 @@ layers of one direction at once. The partition's width is a multiple of
      - 60.25 um
      - the die less two partition widths
    * - top cells
-     - about 20,100 after synthesis, 25% of the arms' rows
-     - above the planned 14,000, mostly storage the specification calls for
+     - 20,321 after synthesis and 28,187 as placed (estimate 14,000)
+     - 25% of the arms' rows at placement, counts by unit in `Sizes`_
 
 Inside a partition the four banks stand along the north edge in two
 mirrored pairs whose pins face a shared channel of 12 um, which takes the

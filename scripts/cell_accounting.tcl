@@ -1,0 +1,258 @@
+proc fail {message} {
+    puts "cell accounting: FAIL: $message"
+    exit 1
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    return $::env($name)
+}
+
+set_thread_count [setting THREADS]
+interp recursionlimit {} 20000
+
+set level [setting ACCOUNT_LEVEL]
+set units [setting ACCOUNT_UNITS]
+set table_file [setting ACCOUNT_TABLE]
+file mkdir [file dirname $table_file]
+file delete -force $table_file
+
+# total of the stage's own cell report, which the table must match
+set total_report [setting ACCOUNT_TOTAL_REPORT]
+if {![file isfile $total_report]} { fail "missing cell report $total_report" }
+set channel [open $total_report]
+set report_text [read $channel]
+close $channel
+if {![regexp -line {^cells ([0-9]+),} $report_text -> level_total]} { fail "no cell total in $total_report" }
+
+# design, either a synthesized netlist with its views or a layout database
+if {[info exists ::env(ACCOUNT_ODB)]} {
+    set source $::env(ACCOUNT_ODB)
+    if {![file isfile $source]} { fail "missing database $source" }
+    read_db $source
+} else {
+    set source [setting ACCOUNT_NETLIST]
+    set lefs [setting ACCOUNT_LEFS]
+    set libs [setting ACCOUNT_LIBS]
+    foreach file [concat $lefs $libs [list $source]] {
+        if {![file isfile $file]} { fail "missing input $file" }
+    }
+    foreach lef $lefs { read_lef $lef }
+    foreach lib $libs { read_liberty $lib }
+    read_verilog $source
+    if {[catch {link_design $level} message]} { fail "$level does not link ($message)" }
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} { fail "$source holds no design" }
+
+# Cells that layout adds are known by the names that the flow and the router give them. Tie
+# cells are counted apart at every stage, because layout splits the synthesized ones by load.
+set added_kinds {
+    "clock tree buffers" {^clkbuf_ {\.clock_buffer[0-9]+$}}
+    "port buffers" {^input[0-9]+$ ^output[0-9]+$ ^scan_in_buffer_[0-9]+$ ^port_}
+    "repair buffers and inverters" {^rebuffer[0-9]+$ ^load_slew[0-9]+$ ^max_length[0-9]+$}
+    "logic remapped by repair" {^remap[0-9]+$}
+    "hold cells" {^hold[0-9]+$}
+}
+
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+
+# the unit of a register or macro from its name; the level's own registers have no unit prefix
+proc unit_of {name} {
+    set dot [string first . $name]
+    if {$dot < 0} { return $::level }
+    set prefix [string range $name 0 [expr {$dot - 1}]]
+    if {$prefix ni $::units} { fail "$name belongs to no unit of $::level" }
+    return $prefix
+}
+
+# class of every cell: unit flip-flop, clock gate or macro, partition, physical, tie, added
+# kind, or synthesized logic, which the walk below places
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        if {$master_name eq "psc_part"} {
+            set class($name) [list partition partitions]
+        } else {
+            set class($name) [list macro [unit_of $name]]
+        }
+    } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type] || [string match TAPCELL* $master_name]} {
+        set class($name) [list physical "tap and end cells"]
+    } elseif {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $master_name]} {
+        set class($name) [list physical "fill and decap cells"]
+    } elseif {[string match TIE* $master_name]} {
+        set class($name) [list added "tie cells"]
+    } elseif {[$master isSequential]} {
+        if {[$master findMTerm GCLK] ne "NULL"} {
+            set class($name) [list gate [unit_of $name]]
+        } else {
+            set class($name) [list flop [unit_of $name]]
+        }
+    } else {
+        set class($name) {}
+        foreach {kind patterns} $added_kinds {
+            foreach pattern $patterns {
+                if {[regexp $pattern $name]} { set class($name) [list added $kind] }
+            }
+        }
+        if {$class($name) eq ""} {
+            if {![regexp {^_[0-9]+_$} $name]} { fail "cell $name ($master_name) is of no known kind" }
+            set class($name) [list logic ""]
+        }
+    }
+}
+
+proc signal_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] ne $direction} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        lappend found $iterm
+    }
+    return $found
+}
+
+# Forward walk from a cell to the registers, clock gates, macros, partition pins and output
+# ports that it feeds, through logic and layout buffers alike. Scan inputs are left out, since
+# the chains join units that the function does not.
+proc forward {inst} {
+    set name [plain_name $inst]
+    if {[info exists ::reach($name)]} {
+        if {$::reach($name) eq "walking"} { fail "combinational loop through $name" }
+        return $::reach($name)
+    }
+    set ::reach($name) walking
+    set found {}
+    foreach iterm [signal_iterms $inst OUTPUT] {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend found ports }
+        }
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set load_inst [$load getInst]
+            lassign $::class([plain_name $load_inst]) kind unit
+            switch -- $kind {
+                flop - gate {
+                    if {[[$load getMTerm] getName] in {SI SE}} continue
+                    lappend found $unit
+                }
+                macro { lappend found $unit }
+                partition { lappend found partitions }
+                physical {}
+                default { lappend found {*}[forward $load_inst] }
+            }
+        }
+    }
+    set ::reach($name) [lsort -unique $found]
+    return $::reach($name)
+}
+
+# backward walk to the registers and macros that drive a cell, for logic that feeds only ports
+# or partition pins
+proc backward {inst} {
+    set name [plain_name $inst]
+    if {[info exists ::source_of($name)]} {
+        if {$::source_of($name) eq "walking"} { fail "combinational loop through $name" }
+        return $::source_of($name)
+    }
+    set ::source_of($name) walking
+    set found {}
+    foreach iterm [signal_iterms $inst INPUT] {
+        set net [$iterm getNet]
+        foreach driver [$net getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} continue
+            set driver_inst [$driver getInst]
+            lassign $::class([plain_name $driver_inst]) kind unit
+            switch -- $kind {
+                flop - gate - macro { lappend found $unit }
+                partition - physical {}
+                default { lappend found {*}[backward $driver_inst] }
+            }
+        }
+    }
+    set ::source_of($name) [lsort -unique $found]
+    return $::source_of($name)
+}
+
+# A logic cell belongs to the one unit whose registers, gates or macros it feeds. A cell that
+# feeds several units, or only ports and partition pins, belongs to the one unit whose registers
+# drive it, as the read master's beat multiplexers and the crossbar's do. Where no unit drives
+# a cell that feeds only ports, it is the level's own (buffers of constant outputs). Any other
+# cell is shared logic.
+set shared_row "logic shared by units"
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    lassign $class($name) kind unit
+    if {$kind ne "logic"} continue
+    if {![llength [forward $inst]]} { fail "logic cell $name feeds nothing" }
+    set fed [lsearch -all -inline -not -regexp [forward $inst] {^(ports|partitions)$}]
+    if {[llength $fed] == 1} {
+        set row [lindex $fed 0]
+    } else {
+        set drivers [backward $inst]
+        if {[llength $drivers] == 1} {
+            set row [lindex $drivers 0]
+        } elseif {![llength $drivers] && ![llength $fed]} {
+            set row $level
+        } else {
+            set row $shared_row
+        }
+    }
+    set class($name) [list logic $row]
+}
+
+# counts by row and column
+set physical_rows [list "tap and end cells" "fill and decap cells"]
+set rows [concat [list $level] $units [list $shared_row partitions] [dict keys $added_kinds] [list "tie cells"]]
+foreach row [concat $rows $physical_rows] {
+    foreach column {flop gate logic macro} { set count($row,$column) 0 }
+}
+foreach name [array names class] {
+    lassign $class($name) kind row
+    switch -- $kind {
+        partition - macro { incr count($row,macro) }
+        flop - gate - logic { incr count($row,$kind) }
+        added - physical { incr count($row,logic) }
+    }
+}
+
+# every listed unit is in the design
+foreach unit $units {
+    if {$count($unit,flop) + $count($unit,gate) + $count($unit,logic) + $count($unit,macro) == 0} {
+        fail "unit $unit has no cells in $source"
+    }
+}
+
+# Rows of layout kinds that a stage lacks are left out. The total is of standard cells, as in the
+# stage's own report, so taps, end caps and fill stand below it.
+set format "%-34s %10s %10s %10s %10s %10s"
+set lines [list "cell accounting of $level in $source" \
+               [format $format row flip-flops "clock gates" other cells macros]]
+foreach column {flop gate logic macro} { set total($column) 0 }
+foreach row $rows {
+    set cells [expr {$count($row,flop) + $count($row,gate) + $count($row,logic)}]
+    if {$row ni $units && $cells + $count($row,macro) == 0} continue
+    lappend lines [format $format $row $count($row,flop) $count($row,gate) $count($row,logic) $cells $count($row,macro)]
+    foreach column {flop gate logic macro} { incr total($column) $count($row,$column) }
+}
+set cells [expr {$total(flop) + $total(gate) + $total(logic)}]
+lappend lines [format $format total $total(flop) $total(gate) $total(logic) $cells $total(macro)]
+if {$cells != $level_total} { fail "the rows sum to $cells cells, the level's total in $total_report is $level_total" }
+set listed [expr {$cells + $total(macro)}]
+foreach row $physical_rows {
+    if {$count($row,logic) == 0} continue
+    lappend lines [format $format "$row, not counted" - - $count($row,logic) - -]
+    incr listed $count($row,logic)
+}
+if {$listed != [llength [$block getInsts]]} { fail "the table holds $listed of [llength [$block getInsts]] cells" }
+
+set channel [open $table_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+puts "cell accounting: table in $table_file"
