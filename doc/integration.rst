@@ -1,10 +1,124 @@
 Integration notes
 =================
 
-``psc_top`` is a hard block of 305.64 x 305.64 um that holds the four
-partitions. It has one engine clock, one APB clock, two resets, an AXI4 read
-master, the eye-position input, the compositor output and the scan ports.
-The port and register tables are in :doc:`interface`.
+``psc_top`` is a hard block of 305.64 x 305.64 um. It holds the four
+``psc_part`` partitions in its corners and the rest of the engine, with the
+eight mesh SRAMs, in the central cross. It has one engine clock, one APB
+clock, two resets, an AXI4 read master, the eye-position input, the
+compositor output and 20 scan chains. The port and register tables are in
+Interfaces, and the derivations of sizes and budgets are in the
+specification (Pilchard-PSC source buffer and crossbar).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 888.888 ps (1.125 GHz)
+     - 10 ns
+     - engine clock of both levels
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB only, with no phase relation to ``clk`` in either mode
+
+The constraints take 27 ps of setup uncertainty and 8 ps of hold uncertainty
+on both clocks, and 5% OCV. They hold no other margin for clock jitter from
+the chip. The timing figures of the block assume a ``BUFx2_ASAP7_75t_L``
+driving each clock pin and each input, and 4 fF on each output.
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip's tree should drive the ``clk`` pin early by the
+block's insertion delay, as the top's tree does for its partitions. The
+top's tree reaches each partition's ``clk`` pin about 145 ps ahead of the
+top's registers at SS, which the partition's tree then takes up. The
+Liberty model of each corner carries the insertion at ``clk`` as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The figures
+below are in ``func``, with the clock driver above, from
+``make clock-insertion`` on the final layouts in ``build/psc_part`` and
+``build/psc_top``.
+
+.. list-table:: Clock insertion (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, mean after ``clk``
+     - Partition ``clk`` pins, arrival
+     - Partition tree, measured in place
+     - Partition registers, mean
+     - Offset from the top's mean
+   * - SS
+     - 259.8
+     - 114.6 to 115.7
+     - 139.7 to 139.8
+     - 254.4 to 255.4
+     - -5.4 to -4.4
+   * - TT
+     - 201.4
+     - 93.0 to 94.2
+     - 108.6 to 108.7
+     - 201.7 to 202.8
+     - +0.3 to +1.4
+   * - FF
+     - 170.4
+     - 82.0 to 83.1
+     - 92.4 to 92.5
+     - 174.5 to 175.5
+     - +4.1 to +5.1
+
+The final stage of ``make top``, which takes the partition tree from the
+partition's timing views instead, reports offsets of -6.0 to -5.0 ps at SS
+and +6.7 to +7.8 ps at FF. ``pclk`` reaches the APB registers 113.0 to
+140.3 ps after its pin at SS (``make top``, final clock report).
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pin and synchronized inside
+the block by two-stage synchronizers. Every flip-flop resets synchronously
+behind them, so both clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Domain
+   * - ``rst_n``
+     - 8 ``clk`` periods and 5 ``pclk`` periods (50 ns)
+     - engine, partitions and the AXI link
+   * - ``presetn``
+     - 5 ``pclk`` periods (50 ns)
+     - APB registers and the ``pclk`` side of the handshakes
+   * - both together
+     - the longer of the two
+     -
+
+The specification sets no order between the resets. Either may be asserted
+alone, in mid-traffic, and the other domain keeps working.
+
+``rst_n`` alone stops the engine. A running frame is abandoned without
+``pix_last``. ``m_axi_arvalid``, ``m_axi_rready``, ``eye_ready`` and
+``pix_valid`` are low from the third ``clk`` edge after ``rst_n`` falls, and
+``eye_ready`` is high again within six ``clk`` edges after it rises. The APB
+side cancels a start in flight, sets ``STATUS.CANCELLED`` and reads
+``STATUS.ENGINE_RESET`` as 1. The other APB registers keep their values.
+
+``presetn`` alone returns the APB registers to their reset values and drops
+a start that has not reached the engine. A frame that has started runs to
+its end on the configuration that it copied. ``apb_pready`` is low from the
+third ``pclk`` edge after ``presetn`` falls. A transfer whose setup phase
+starts at the first ``pclk`` edge after ``presetn`` rises may take up to two
+wait states.
+
+The specification gives the full behaviour in sections Resets of one domain
+and Configuration transfer.
 
 Memory fabric
 -------------
@@ -19,35 +133,13 @@ takes 240 beats every 310 cycles, so the fabric must deliver 0.77 beats per
 ``clk`` cycle (27.9 GB/s at 1.125 GHz) on this port. Sixteen outstanding
 bursts of five or six beats cover a read latency of up to about 110 cycles
 (98 ns) at that rate, and the window's three tiles of prefetch absorb
-variation around it. Mesh reads add 1.7% at full width.
+variation around it. Mesh reads add 1.7% at full width. The testbench
+measured 3.398 pixels per cycle on the worst test mesh with a fabric latency
+of 110 cycles (``make latency-routed``, on RTL and the routed netlists).
 
-The AXI link is reset with ``rst_n``. The fabric must drop the beats still
-owed on bursts that were outstanding when ``rst_n`` fell, because the master
-forgets them. The master's ``m_axi_arvalid`` and ``m_axi_rready`` are low
-within three ``clk`` edges of ``rst_n`` falling and stay low until the reset
-ends.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal
-     - Requirement
-   * - ``clk``
-     - 1.125 GHz in use, 100 MHz in scan shift
-   * - ``pclk``
-     - 100 MHz, with no phase relation to ``clk``
-   * - ``rst_n``
-     - asynchronous assertion and release, low for at least 8 ``clk``
-       periods and 5 ``pclk`` periods
-   * - ``presetn``
-     - asynchronous assertion and release, low for at least 5 ``pclk``
-       periods
-
-Both resets are synchronized inside the block. ``rst_n`` alone leaves the
-APB registers intact, and ``presetn`` alone leaves a running frame intact.
+The fabric must be reset with ``rst_n`` and must drop the beats still owed
+on bursts that were outstanding when ``rst_n`` fell, because the master
+forgets them.
 
 Eye position and compositor
 ---------------------------
@@ -56,60 +148,336 @@ Eye positions may arrive at any rate. The engine keeps the latest for each
 eye and uses it from the next frame of that eye. The compositor receives
 four pixels per beat in tile order (row-major tiles of 32 x 32, row-major
 within the tile), framed by ``pix_first`` and ``pix_last``. It may hold
-``pix_ready`` low at any time. Its ``pix_ready`` is timed to arrive 580 ps
-into the cycle.
+``pix_ready`` low at any time.
+
+Pins
+----
+
+Each interface enters the arm of the central cross that faces its edge, with
+its pins spread over two layers. Offsets are along the edge from the die's
+south-west corner. The pin table (``psc_top_pins.csv``, written by
+``make pin-table`` from the routed layouts) gives each pin with its layer
+and position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins by layer
+     - Offset along the edge (um)
+   * - AXI4 (``m_axi_*``)
+     - north
+     - M5 187, M7 136
+     - 125.26 to 168.16
+   * - compositor (``pix_*``)
+     - east
+     - M4 74, M6 50
+     - 147.28 to 158.03
+   * - eye position (``eye_*``)
+     - west
+     - M4 27, M6 24
+     - 148.30 to 157.90
+   * - APB (``apb_*``, ``pclk``, ``presetn``)
+     - west
+     - M4 47, M6 36
+     - 147.52 to 157.14
+   * - ``clk``, ``rst_n``
+     - south
+     - M5 2
+     - 149.24 and 137.63
+   * - scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - south
+     - M5 25, M7 16
+     - 123.23 to 182.36
+
+The block has 624 pins. Inside it, each partition has 907 pins on M4 on its
+east edge and 61 on M3 on its south edge (``psc_part_pins.csv``), for flat
+timing and a later change inside the partition.
+
+Port budgets
+------------
+
+Each level's budgets count from the mean clock arrival at its registers, and
+all minimum delays are 0. For a port of the block, a figure is the external
+input or output delay, the part of the period that the chip uses. For a
+partition pin it is the delay that the partition's constraints leave to the
+top, and for a path inside the block the time that the path may take. The
+specification derives these shares in section Port budgets.
+
+.. list-table:: Budgets in force (ps)
+   :header-rows: 1
+
+   * - Boundary
+     - Ports or path
+     - Clock
+     - ``func``
+     - ``shift``
+   * - block, memory fabric
+     - ``m_axi_*``, in and out
+     - ``clk``
+     - 445
+     - 445
+   * - block, eye position
+     - ``eye_*``, in and out
+     - ``clk``
+     - 355
+     - 355
+   * - block, compositor
+     - ``pix_*``, in and out
+     - ``clk``
+     - 580
+     - 580
+   * - block, control
+     - ``apb_*``, in and out
+     - ``pclk``
+     - 4,500
+     - 4,500
+   * - block, scan data
+     - ``scan_in``, ``scan_out`` (chain 3 on ``pclk``, the rest on ``clk``)
+     - ``clk``, ``pclk``
+     - 444.444
+     - 5,000
+   * - block, scan enable
+     - ``scan_en``
+     - ``clk`` and ``pclk``
+     - held at 0
+     - 5,000
+   * - block, resets
+     - ``rst_n`` and ``presetn`` to the first synchronizer stage
+     - ``clk``, ``pclk``
+     - 888.888 and 10,000, clock latency aside, no hold check
+     - as ``func``
+   * - partition inputs
+     - ``bank_*``, ``fill_*``, ``texel_in*``, ``tile_*``, ``coord_credit``,
+       ``pixel_credit``, ``rst_n``, ``scan_in``
+     - ``clk``
+     - 638.888 (250 inside)
+     - 9,750 (250 inside)
+   * - partition scan enable
+     - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 9,000 (1,000 inside)
+   * - partition outputs
+     - ``texel_out*``, ``coord_*``, ``credit_*``, ``pixel_*``, ``scan_out``
+     - ``clk``
+     - 738.888 (150 inside)
+     - 9,850 (150 inside)
+   * - top register into a partition
+     - to any partition input
+     - ``clk``
+     - 638.9
+     - 9,750
+   * - partition out to a top register
+     - from any partition output
+     - ``clk``
+     - 738.9
+     - 9,850
+   * - crossbar hop
+     - extraction register to lane input register, through the crossbar
+     - ``clk``
+     - 515.9, less up to 27 of derate
+     - 9,627, less the derate
+
+A partition output reaches its pin at most 123 ps after the mean, since the
+partition holds the 27 ps of setup uncertainty inside its 150 ps. The
+compositor's budget leaves ``pix_ready`` 282 ps inside the block, and it
+drives only the output stage.
+
+Flat timing of both levels (``make flat-timing`` on ``build/psc_part`` and
+``build/psc_top``) left +270.1 ps on the worst path into a partition and
++348.1 ps on the crossbar hop at SS, with setup +54.0 ps at SS and hold
++1.4 ps at SS and +4.4 ps at FF over the whole design.
 
 Scan
 ----
 
-The block has 20 scan chains: three on ``clk`` and one on ``pclk`` at the
-top, and four in each partition, which run straight from ``scan_in`` to
-``scan_out`` through the partition. ``scan_en`` selects shift on both clocks
-and is timed as an input in the ``shift`` mode, so the step from the last
-shift to capture is timed too. Chains never mix clocks, so no lockup latch
-is needed between them.
+``scan_en`` high selects shift on both clocks. In functional use it must be
+held at 0, which the ``func`` constraints assume. In ``shift`` both clocks
+run at 100 MHz from the tester with no fixed phase, and ``scan_en`` is timed
+as an input on both, so the step from the last shift to capture is timed at
+that rate. Every clock gate takes ``scan_en`` as its test enable, so gated
+registers shift too. Chains never mix ``clk`` and ``pclk``, so no lockup
+latch is needed between them.
 
-Power
------
+Chains 0 to 3 run through the top's registers. Chain 4 + 4 *p* + *k* runs
+from ``scan_in`` through chain *k* of ``u_part``\ *p* straight to
+``scan_out``.
+Inversions count from ``scan_in`` to ``scan_out``. Where the count is odd,
+a bit leaves the chain inverted.
 
-The supply enters at a bump array over M9, which the block's M8 and M9 mesh
-spreads over the die. The static drop budget of 3% is split 1.0% to the
-partitions and 2.0% to the top. The macro power used for that budget,
-2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at full activity,
-is an estimate, because the SRAM models are abstract.
+.. list-table:: Scan chains (``make scan-chain-tables`` on the final layouts)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Inversions
+   * - 0, 1, 2
+     - ``clk``
+     - 2,208, 2,209, 2,212
+     - even, odd, even (one for each flip-flop)
+   * - 3
+     - ``pclk``
+     - 415
+     - odd
+   * - 4, 5, 6 and likewise 8 to 10, 12 to 14, 16 to 18
+     - ``clk``
+     - 1,445 each
+     - odd
+   * - 7, 11, 15, 19
+     - ``clk``
+     - 1,446 each
+     - even (1,448)
+
+The block holds 7,044 scan flip-flops at the top and 5,781 in each
+partition, 30,168 in all, and all of them are on chains. Shift through all
+20 chains was simulated on the final netlists
+(``make scan-shift-part scan-shift-top SCAN_STAGE=final``). The hand-off
+gives the same table with port names in ``psc_top_scan_chains.txt``.
+
+The thinnest hold margin of the block, +2.7 ps at FF, is from ``scan_in[0]``
+to the first flip-flop of chain 0. With its minimum input delay of 0, the
+chip must not change ``scan_in[0]`` ahead of the block's mean register clock.
+
+Supply and layers
+-----------------
+
+The supply enters only at a bump array over M9. The block has no supply pins
+at its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bumps
+     - 10 x 10 at 30 um pitch, 16 um pads, centres from 17.82 um off the
+       south-west corner in both directions
+   * - nets
+     - VDD where row and column add up to an even number (the south-west
+       bump is VDD), 50 bumps of each net
+   * - feed points
+     - each pad lands on the two M9 straps of its net beneath it, 100
+       points for each net
+   * - mesh
+     - M8 and M9 straps 1.6 um wide at 8 um pitch over the whole die
+   * - static drop
+     - 1.72% in the top and 0.75% in a partition, 2.47% against the 3% limit
+       (top and partition sign-off)
+
+The feed points are written by the power grid stage of ``make top``
+(``power_sources.toml``) and are the sources of the top's drop analysis,
+which treats each as ideal. Drop ahead of the bumps is outside these
+figures. Below the mesh, M7 straps feed each partition where they cross its
+M6 supply straps, at the same partition coordinates in all four placements
+(``psc_part_power.toml``).
+
+Partitions route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry
+only the power mesh. The abstract (``psc_top.lef``) blocks M1 to M9 over the
+whole die, so the chip can route nothing across the block and reaches it
+only at the edge pins and the bumps. The cell rows run to the die edge and
+the pins stand on it, so the block has no halo and the chip must keep its
+cells and wires off the outline.
+
+Read latency
+------------
+
+The read latency is counted from coalescer issue to the filter-lane input,
+six pipeline stages (specification, section Read pipeline and latency). The
+figures come from ``make latency-routed`` in the sign-off run of commit
+4175fbd (``runs/closure_signoff.rst``), which runs the testbench on the RTL
+and on the routed netlists without annotated delays, so they count cycles
+only.
+
+.. list-table:: Read latency (cycles)
+   :header-rows: 1
+
+   * - Banks
+     - RTL
+     - Routed netlists
+     - Bound
+   * - 0 to 3 (``u_part0``)
+     - 6
+     - 6
+     - 8
+   * - 4 to 7 (``u_part1``)
+     - 6
+     - 6
+     - 8
+   * - 8 to 11 (``u_part2``)
+     - 6
+     - 6
+     - 8
+   * - 12 to 15 (``u_part3``)
+     - 6
+     - 6
+     - 8
+
+Software can read the latest figure of each bank in ``LATENCY0`` to
+``LATENCY3``. Two stages of the bound are held in reserve.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels in ``build/handoff``,
-with a SHA-256 manifest. The chip uses those of ``psc_top``. The
-partition's views are there for flat timing and for a later change inside
-the partition.
+with a SHA-256 manifest, and fails if any file is missing or empty. The
+chip uses those of ``psc_top``. The partition's views are there for flat
+timing and for a later change inside the partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Files
      - Content
    * - ``psc_top.gds``
-     - layout with the partitions' own layouts merged in; the SRAMs are
-       black boxes, as the kit ships no layout for them
+     - layout with the partitions' layouts merged in, and the SRAMs as
+       black boxes, since the kit ships no layout for them
    * - ``psc_top.lef``
-     - abstract: pins, supply straps, every routing layer blocked over the
-       die
+     - abstract with pins and supply straps, all routing layers blocked
+       over the die
    * - ``psc_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models, each written with that corner alone loaded and from
-       constraints without a driving cell on the clocks
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each from its corner alone, without a driving cell on
+       the clocks
    * - ``psc_top.v``, ``psc_top.spef``
-     - final netlist (partitions as ``psc_part`` instances) and its
+     - final netlist, with the partitions as ``psc_part`` instances, and its
        parasitics
    * - ``constraints/``
-     - the ``func`` and ``shift`` constraints; ``func.sdc`` and
-       ``shift.sdc`` add the clock drivers to ``func_views.sdc`` and
-       ``shift_views.sdc``
+     - ``func.sdc`` and ``shift.sdc``, which add the clock drivers to
+       ``func_views.sdc`` and ``shift_views.sdc``, and ``common.sdc``
+   * - ``psc_top_pins.csv``, ``psc_top_scan_chains.txt``
+     - the pin table and the scan chain table
+   * - ``psc_top_power.toml``, ``clock_insertion.txt``
+     - the bump feed points and the clock insertion figures
+   * - ``psc_part`` files
+     - GDS, abstract, Liberty of the three corners, netlist, SPEF,
+       constraints, pin table, scan chains and feed points of the partition
+   * - ``flat_timing/``
+     - flat timing reports of ``func`` and ``shift`` at SS and FF: summary,
+       worst paths, the crossbar, each partition edge and each interface
+   * - ``doc/``
+     - these notes and the specification
 
-The timing models come from the routed top with the partitions' own
-models. The block's registers are clocked a mean 262 ps after its ``clk``
-pin at SS, and its port budgets count from that mean, so the chip's tree
-should drive ``clk`` early by the insertion delay that the model of each
-corner gives, as the top does for its partitions.
+Limits
+------
+
+The SRAMs have typical views only, which all corners use with a derate of
+10% on the SRAM delays. A timing figure on a path through an SRAM is
+therefore an estimate, as are the Liberty models' arcs through them.
+
+Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
+full activity, figures of the specification that are themselves estimates.
+On these figures the sustained workload draws 166.7 mW at TT in all, 31.2 mW
+in each partition (top sign-off).
+
+The partitions' timing views have no arc on ``scan_en``. The top's
+``shift`` timing therefore ends the scan enable tree at the top's registers
+and the four partition pins, and does not time it into the partitions. Flat
+timing in ``shift`` does, up to the 23,424 scan enable pins inside them.
+
+Items still open in the sign-off stand in ``signoff/pending``, each with its
+figure and cause. Those listed so far are partition mutants that survive the
+sign-off's testbench, and each row names the directed test or proof that
+covers it. They do not change the views, the timing or the latency above.

@@ -6,8 +6,11 @@ FLAT_TOP_DIR ?= $(TOP)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
+# the top's interfaces by port prefix: memory fabric, eye position, compositor and control
+FLAT_INTERFACES := axi:m_axi_ eye:eye_ compositor:pix_ apb:apb_
+
 # $(call flat_env,MODE,CORNER,FOLDER)
-flat_env = THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+flat_env = THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_INTERFACES='$(FLAT_INTERFACES)' \
     FLAT_PART_DIR=$(FLAT_PART_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SDC=constraints/psc_top/$(1).sdc \
     FLAT_LIBS='$(call corner_libs,$(call corner_tag,$(2))) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)'
 
@@ -25,20 +28,24 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
 # Bad cases, each of which must stop the script for its own reason: a SPEF path that names no
-# instance, and one instance read twice, which leaves another without parasitics.
-# $(call flat_bad_case,NAME,SPEF PATHS,MESSAGE)
+# instance, one instance read twice, which leaves another without parasitics, and an interface
+# (the asynchronous reset) whose hold report has no path, since hold is not checked on that pin.
+# $(call flat_bad_case,NAME,SETTINGS,MESSAGE)
 define flat_bad_case
 @mkdir -p $(FLAT)/fails/$(1)
 @echo "flat timing, bad case $(1): log in $(FLAT)/fails/$(1)/flat_timing.log"
-@if $(call flat_env,func,slow,$(FLAT)/fails/$(1)) FLAT_SPEF_PATHS='$(2)' $(LAYOUT_RUN) scripts/flat_timing.tcl \
+@if $(call flat_env,func,slow,$(FLAT)/fails/$(1)) $(2) $(LAYOUT_RUN) scripts/flat_timing.tcl \
     > $(FLAT)/fails/$(1)/flat_timing.log 2>&1; then \
     echo "flat timing passed the bad case $(1)"; exit 1; fi
 @grep -q "^flat timing: FAIL: $(3)" $(FLAT)/fails/$(1)/flat_timing.log || \
-    { tail -5 $(FLAT)/fails/$(1)/flat_timing.log; echo "flat timing failed on the bad case $(1), but not for its SPEF path"; exit 1; }
+    { tail -5 $(FLAT)/fails/$(1)/flat_timing.log; echo "flat timing failed on the bad case $(1), but not for its own reason"; exit 1; }
 @grep "^flat timing: FAIL" $(FLAT)/fails/$(1)/flat_timing.log
 endef
 
 flat-timing-fails:
-	$(call flat_bad_case,no_instance,u_part0 u_part1 u_part2 u_part4,SPEF path u_part4 names no instance)
-	$(call flat_bad_case,instance_twice,u_part0 u_part1 u_part2 u_part2,no parasitics or only some on [0-9]* drivers of u_part3)
-	@echo "flat timing rejects both bad cases, as it must"
+	$(call flat_bad_case,no_instance,FLAT_SPEF_PATHS='u_part0 u_part1 u_part2 u_part4',SPEF path u_part4 names no instance)
+	$(call flat_bad_case,instance_twice,FLAT_SPEF_PATHS='u_part0 u_part1 u_part2 u_part2',no parasitics or only some on [0-9]* drivers of u_part3)
+	$(call flat_bad_case,interface_without_path,FLAT_INTERFACES='$(FLAT_INTERFACES) reset:rst_n',no hold path found for interface_reset_in)
+	@test ! -e $(FLAT)/fails/interface_without_path/summary.txt || \
+	    { echo "flat timing left a summary behind on the bad case interface_without_path"; exit 1; }
+	@echo "flat timing rejects all three bad cases, as it must"

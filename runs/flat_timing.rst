@@ -5,7 +5,10 @@ Flat timing of both levels
 reads the top's SPEF and the partition's SPEF once for each of the four
 instances (``read_spef -path u_partN``), and times ``func`` and ``shift`` at
 SS and FF with the top's constraints, propagated clocks and 5% OCV. Every
-driver with a load was annotated in every run.
+driver with a load was annotated in every run. Each run writes its summary
+and the worst paths into and out of each instance, through the crossbar and
+at each of the top's interfaces (memory fabric, eye position, compositor and
+APB), which go into the hand-off set.
 
 First run, on the previous pair
 -------------------------------
@@ -41,7 +44,9 @@ Run on the signed-off partition
 -------------------------------
 
 The partition of commit 05841c9 and the top built on its views, worst over
-the four instances:
+the four instances. ``make handoff`` on the final layouts of both levels
+(``build/psc_part``, ``build/psc_top``) ran the four flat timing runs again
+and gave every figure of this table unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -75,24 +80,58 @@ the four instances:
      - 22.3
      - 6.9
 
-::
+From the summary of ``func`` at SS::
 
     setup_worst_ps 54.0 u_apb_regs.config_copy[27]$_DFF_P_/QN u_tile_sched.row_addr[21]$_DFF_P_/D
-    hold_worst_ps 4.4 scan_in[0] u_coalescer.u_fill.fill_push[13]$_SDFF_PP0_/SI
+    hold_worst_ps 1.4 scan_in[0] u_coalescer.u_fill.fill_push[13]$_SDFF_PP0_/SI
     setup_into_u_part3_ps 270.1 u_coalescer.u_fill.fill_data[177]$_DFF_P_/QN u_part3/u_bank_array.fill_data_q[177]$_DFF_P_/D
     setup_crossbar_from_u_part0_ps 348.1 u_part0/u_extract.texel_out_valid[3]$_DFF_P_/QN u_part3/u_return_buffer.lane_valid$_SDFF_PP0_/D
-    hold_inside_u_part0_ps 6.9 u_part0/u_extract.per_lane[2].pair[55]$_DFF_P_/QN u_part0/u_extract.per_lane[2].pair[56]$_DFF_P_/SI
+    hold_inside_u_part0_ps 22.3 u_part0/u_extract.per_lane[2].pair[55]$_DFF_P_/QN u_part0/u_extract.per_lane[2].pair[56]$_DFF_P_/SI
+
+and of ``func`` at FF::
+
+    hold_worst_ps 4.4 scan_in[0] u_coalescer.u_fill.fill_push[13]$_SDFF_PP0_/SI
+    hold_inside_u_part0_ps 6.9 u_part0/u_lane_coord.per_tile_entry[1].tile[159]$_DFF_P_/QN u_part0/u_lane_coord.per_tile_entry[0].tile[159]$_DFF_P_/SI
 
 The partition's registers are clocked 4.4 to 5.4 ps ahead of the top's
 mean at SS, so the top's tree balances the partition clock pins as
-planned. Hold between the partition's own registers is 6.9 ps at FF both in
-flat timing and in the partition's timing alone (a scan input of the
-tile queue alone, one of an extraction pair in flat timing, within 0.1 ps), so the flat context costs the partition no hold
-here. The worst hold of all is a top input port
-(``scan_in[0]``) with its minimum input delay of 0.
+planned. Hold between the partition's own registers is 6.9 ps at FF, on the
+scan input of the tile queue (``per_tile_entry[0].tile[159]``). The
+partition timed alone at FF, from the same netlist and SPEF with its own
+``func`` constraints, gives the same path and the same 6.9 ps, so the flat
+context costs the partition no hold here. At SS the worst hold inside a
+partition moves to the scan input of an extraction pair (``pair[56]``), at
+22.3 ps. The worst hold of all is a top input port (``scan_in[0]``) with its
+minimum input delay of 0.
+
+Scan enable
+-----------
+
+The partition's timing views have no arc on ``scan_en``, so the top's own
+``shift`` timing ends the scan enable tree at the partition pins. Flat timing
+in ``shift`` times it through to every scan enable inside the four
+partitions, 5,856 SE pins in each (5,781 flops and 75 clock gates), 23,424 in
+all, and fails if one is left untimed. The worst of them has 3,978 ps of
+setup at SS (``u_part2``) and 174 ps of hold at FF (``u_part1``). The
+input delay of ``scan_en`` takes 5 ns of the 10 ns shift period.
 
 Not checked: the top's port budgets in flat timing count from a mean that
-includes the partitions' registers, about 9 ps earlier at SS than the mean
-of the top's own registers, so top port slacks here differ from the top's
-sign-off by up to that much. Coupling between partition pins that the top
+includes the partitions' registers. At SS that mean lies 3.8 ps ahead of the
+mean of the top's own registers, since the partitions' means are 4.4 to
+5.4 ps ahead, and the reference pin that flat timing takes for it has its
+early clock arrival 5.8 ps before the one in the top's sign-off (235.9 ps
+against 241.7 ps). Top port slacks here differ from the top's sign-off by
+up to that much. Coupling between partition pins that the top
 ties together is counted on both sides.
+
+Thinnest hold path
+------------------
+
+The worst hold of the flat runs, +1.4 ps at SS in both modes, is the top's
+input path from ``scan_in[0]`` to the scan input of
+``u_coalescer.u_fill.fill_push[13]$_SDFF_PP0_``. Flat timing takes the
+port's input delay from ``u_part1/u_lane_coord.per_tile_entry[0].tile[178]``,
+whose clock arrives 5.8 ps earlier than that of the reference pin in the top's
+sign-off, so the same path has +5.5 ps at SS there. Neither level's ECO times
+the assembled design, so neither sees this figure.
+:doc:`psc_top_signoff` gives the path in full.

@@ -4,11 +4,16 @@ set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
 set_thread_count $::env(THREADS)
 
-# A run that stops early must leave no summary of an earlier run behind.
+# the layout tool's own procedures, where it has them
+if {[info exists ::env(LAYOUT_EXTENSIONS)] && $::env(LAYOUT_EXTENSIONS) ne ""} {
+    source $::env(LAYOUT_EXTENSIONS)
+}
+
+# A run that stops early must leave no summary or report of an earlier run behind.
 file mkdir $out_dir
 set summary_file $out_dir/summary.txt
 set paths_file $out_dir/paths.rpt
-file delete -force $summary_file $paths_file
+file delete -force $summary_file $paths_file {*}[glob -nocomplain $out_dir/edge_*.rpt $out_dir/crossbar.rpt $out_dir/interface_*.rpt]
 
 proc fail {message} {
     puts "flat timing: FAIL: $message"
@@ -30,7 +35,12 @@ foreach file [concat $level_files [list $sdc_file] $lib_files] {
 foreach lib $lib_files { read_liberty $lib }
 read_verilog $part_dir/final.v
 read_verilog $top_dir/final.v
-if {[catch {link_design -no_black_boxes psc_top} linked] || !$linked} {
+if {[llength [info commands link_without_black_boxes]]} {
+    set link_command link_without_black_boxes
+} else {
+    set link_command link_design
+}
+if {[catch {$link_command psc_top} linked] || !$linked} {
     fail "psc_top does not link: a cell is in no Liberty file and no netlist"
 }
 set parts [lsort [lmap cell [get_cells -quiet -filter "ref_name == psc_part" *] { get_full_name $cell }]]
@@ -181,23 +191,33 @@ dict for {region mean} $means {
         [expr {$mean - [dict get $means top]}] [llength [dict get $arrivals $region]]]
 }
 
-# worst path of each group, into the summary and the path report
+# Worst path of each group, into the summary and a report file. Every report must show a path
+# with the worst slack found, or the run fails.
 set summary [list "mode $mode" "corner $corner" {*}$annotation_lines {*}$arrival_lines]
-set path_text ""
-proc report_group {label side options} {
+set report_text [dict create paths.rpt ""]
+proc report_group {label side options {file paths.rpt}} {
     set worst ""
     foreach path [find_timing_paths {*}$options -path_delay $side -group_path_count 1] {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
     }
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     if {$worst eq ""} { fail "no $check path found for $label" }
-    lappend ::summary [format "%s_%s_ps %.1f %s %s" $check $label [get_property $worst slack] \
-        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    set slack [get_property $worst slack]
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
+    lappend ::summary [format "%s_%s_ps %.1f %s %s" $check $label $slack $start $end]
     with_output_to_variable text {
         report_checks {*}$options -path_delay $side -group_path_count 1 -format full_clock_expanded \
             -fields {capacitance slew fanout} -digits 1
     }
-    append ::path_text "$check $label\n$text\n"
+    set shown [lmap {match value} [regexp -all -inline {(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $text] { set value }]
+    if {![llength $shown]} { fail "the $check report of $label shows no slack" }
+    if {abs([tcl::mathfunc::min {*}$shown] - $slack) > 0.1} {
+        fail [format "the %s report of %s shows %.1f ps, not the worst slack %.1f ps" $check $label \
+            [tcl::mathfunc::min {*}$shown] $slack]
+    }
+    dict append ::report_text $file [format "%s %s: worst slack %.1f ps\n  from %s\n  to %s\n%s\n" \
+        $check $label $slack $start $end $text]
 }
 
 # totals
@@ -217,13 +237,51 @@ foreach side {max min} {
 # partition edges and the hop through the crossbar
 foreach part $parts {
     foreach side {max min} {
-        report_group into_$part $side [list -from [dict get $clock_pins top] -to [dict get $data_pins $part]]
-        report_group out_of_$part $side [list -from [dict get $clock_pins $part] -to [dict get $data_pins top]]
+        report_group into_$part $side [list -from [dict get $clock_pins top] -to [dict get $data_pins $part]] edge_$part.rpt
+        report_group out_of_$part $side [list -from [dict get $clock_pins $part] -to [dict get $data_pins top]] edge_$part.rpt
     }
 }
 foreach part $parts {
     foreach side {max min} {
-        report_group crossbar_from_$part $side [list -from [dict get $extract_pins $part] -through $texel_inputs]
+        report_group crossbar_from_$part $side [list -from [dict get $extract_pins $part] -through $texel_inputs] crossbar.rpt
+    }
+}
+
+# The partition's timing views have no arc on scan_en, so the top's own shift timing stops at the
+# partition pin. Here every scan enable inside the partitions, of flops and clock gates, must be
+# timed from the port in shift.
+foreach part $parts {
+    set enables {}
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" $part/*]
+    foreach pin [concat [dict get $data_pins $part] [get_pins -quiet -of_objects $gates]] {
+        if {[get_property $pin lib_pin_name] eq "SE"} { lappend enables $pin }
+    }
+    set timed 0
+    foreach pin $enables {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} { incr timed }
+    }
+    lappend summary [format "scan_enable_timed_%s %d of %d" $part $timed [llength $enables]]
+    if {$mode eq "shift"} {
+        if {![llength $enables] || $timed != [llength $enables]} {
+            fail "$timed of [llength $enables] scan enables of $part are timed in shift"
+        }
+        foreach side {max min} {
+            report_group scan_enable_into_$part $side [list -from [get_ports scan_en] -to $enables] edge_$part.rpt
+        }
+    }
+}
+
+# the top's interfaces, each by its port prefix, inputs and then outputs
+if {![info exists ::env(FLAT_INTERFACES)] || $::env(FLAT_INTERFACES) eq ""} { fail "no interfaces given" }
+foreach {interface prefix} [split $::env(FLAT_INTERFACES) " :"] {
+    foreach {direction way} {input in output out} {
+        set ports [get_ports -quiet -filter "direction == $direction" $prefix*]
+        if {![llength $ports]} { fail "interface $interface has no $direction ports named $prefix*" }
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach side {max min} {
+            report_group interface_${interface}_$way $side [list $option $ports] interface_$interface.rpt
+        }
     }
 }
 
@@ -244,9 +302,11 @@ set verdict [format "%d setup and %d hold endpoints below zero" [dict get $faili
 set negative [expr {[dict get $failing setup] + [dict get $failing hold]}]
 lappend summary [expr {$negative ? "result FAIL $verdict" : "result PASS"}]
 
-set channel [open $paths_file w]
-puts -nonewline $channel $path_text
-close $channel
+dict for {file text} $report_text {
+    set channel [open $out_dir/$file w]
+    puts -nonewline $channel $text
+    close $channel
+}
 set channel [open $summary_file w]
 puts $channel [join $summary \n]
 close $channel

@@ -73,6 +73,7 @@ proc next_stage {net} {
 }
 
 set rows {}
+set port_rows {}
 dict for {chain record} [lsort -stride 2 -integer -index 0 $recorded] {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "scan_in\[$chain\] is not connected" }
@@ -120,6 +121,7 @@ dict for {chain record} [lsort -stride 2 -integer -index 0 $recorded] {
         error "chain $chain inverts $inversions times, recorded $parity"
     }
     dict set rows $chain "$chain [dict get $record clock] $length $inversions"
+    dict set port_rows $chain [list $chain [dict get $record clock] $length [$bterm getName] "scan_out\[$chain\]" $inversions]
     puts "chain $chain: [dict get $record clock], $length flops, $inversions inversions"
 }
 
@@ -137,6 +139,7 @@ foreach bterm [$block getBTerms] {
     }
     incr inversions [lindex $end end]
     dict set rows $chain "$chain clk $part_length $inversions"
+    dict set port_rows $chain [list $chain clk $part_length [$bterm getName] "scan_out\[$chain\]" $inversions]
     puts "chain $chain: clk, $part_length flops in [$inst getName] chain $part_chain, $inversions inversions"
 }
 
@@ -153,3 +156,13 @@ puts "scan flops: $total, all in chains"
 set table [open $::env(TABLE_OUT) w]
 foreach chain [lsort -integer [dict keys $rows]] { puts $table [dict get $rows $chain] }
 close $table
+
+# the same chains with their ports, for the tester
+if {[info exists ::env(PORT_TABLE_OUT)] && $::env(PORT_TABLE_OUT) ne ""} {
+    set table [open $::env(PORT_TABLE_OUT) w]
+    puts $table [format "%-5s %-5s %6s  %-13s %-13s %s" chain clock length "scan input" "scan output" inversions]
+    foreach chain [lsort -integer [dict keys $port_rows]] {
+        puts $table [format "%-5s %-5s %6d  %-13s %-13s %d" {*}[dict get $port_rows $chain]]
+    }
+    close $table
+}

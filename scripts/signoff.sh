@@ -38,10 +38,15 @@ step top_signoff signoff run signoff/psc_top.toml -j "$jobs" --record
 # the project's own checks on the final layouts
 step own_checks make THREADS="$jobs" checks
 step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
-step flat_timing make THREADS="$jobs" flat-timing
+step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails
 step targets make THREADS="$jobs" check-targets
 step latency_routed make THREADS="$jobs" latency-routed
-step handoff make THREADS="$jobs" handoff
+step pin_table make THREADS="$jobs" pin-table pin-table-fails
+step exceptions make THREADS="$jobs" exception-endpoints exception-endpoints-fails
+step cell_accounting make THREADS="$jobs" cell-accounting cell-accounting-fails
+
+# the hand-off set, which also needs the pin table, flat timing, clock insertion and scan chains
+step handoff make THREADS="$jobs" handoff handoff-fails
 
 echo "signoff: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
