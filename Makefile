@@ -209,6 +209,7 @@ ci:
 
 # the project's own checks beside the sign-off command
 include tests/checks.mk
+include tests/formal.mk
 
 # targets that the sign-off command does not measure, and the whole sign-off with hand-off views
 include flow/targets.mk

@@ -470,6 +470,42 @@ lane *p* by the tile descriptor that it sends.
      - 1
      - one credit returned; 12 after reset
 
+Descriptors and coordinate requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane holds two tile descriptors. A descriptor is outstanding from the
+cycle in which ``tile_valid`` is 1 up to the cycle in which the lane's 256th
+coordinate request of that tile is on ``coord_valid``. ``tile_valid`` may be 1
+only in a cycle in which at most one descriptor is outstanding, and a
+descriptor whose 256th request is on ``coord_valid`` in that same cycle no
+longer counts. A third descriptor sent earlier overwrites the vertices and
+footprint of a tile that is still being computed.
+
+Requests leave in tile and pixel order. The first eight requests after reset
+use the credits that the lane starts with, and every later request uses the
+next credit returned on ``coord_credit``. While the lane has no credit, it
+keeps computing until its next request is ready and then holds its whole
+pipeline. Each request is sent in the latest of the cycles that its rows
+below give, while the top keeps the coordinate and return-buffer credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Cycle of ``coord_valid``, at the earliest
+   * - every request after the first eight
+     - *k* + 3, where ``coord_credit`` returned its credit in cycle *k*
+   * - a later request of the same tile
+     - *r* + 1, where the request before it was sent in cycle *r*
+   * - the first request of a tile whose ``tile_valid`` came in or after the
+       cycle of the lane's last earlier request
+     - *c* + 9, where ``tile_valid`` was 1 in cycle *c*
+
+The first request of a tile whose descriptor came while earlier requests
+were still unsent is only bounded. It is not sent before *c* + 9, *r* + 1 or
+*k* + 3, and can be later, because a held pipeline also holds the empty stages
+in front of it.
+
 Where requests meet
 -------------------
 

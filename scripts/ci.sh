@@ -40,6 +40,9 @@ step top_flow make THREADS="$jobs" top-ci
 # four-state run of the RTL and scan shift through every stitched chain, each with its fault case
 step own_checks make THREADS="$jobs" checks
 
+# the lane's descriptor-rule proof and its directed bench, each with its bad case
+step lane_proof make THREADS="$jobs" prove-lane prove-lane-fails lane-bench lane-bench-fails
+
 # the bad cases of the target check and of the read latency check, whose own runs need the
 # final layouts that make signoff builds
 step own_check_cases make THREADS="$jobs" check-targets-fails latency-routed-fails

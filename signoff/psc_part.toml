@@ -41,3 +41,9 @@ reason = "the scan chains are stitched by location after the first global placem
 [[rebuilt]]
 committed = "signoff/psc_part_power.toml"
 built = "build/psc_part/power_sources.toml"
+
+# the lane at its own pins, with credits held back and descriptors at the two-deep limit
+[[extra_bench]]
+top = "psc_part_tb"
+files = ["tb/psc_ref_pkg.sv", "tb/psc_part_tb.sv"]
+plusargs = ["+test=lane_refill"]

@@ -1,0 +1,73 @@
+# proofs of the lane under its interface rules
+FORMAL := $(BUILD)/formal
+FORMAL_SECONDS := 900
+LANE_PROOF_FILES := tests/formal/lane_vertex.sby tests/formal/psc_lane_formal.v tests/formal/psc_lane_vertex_rules.sv \
+    rtl/psc_pkg.sv rtl/psc_clock_gate.sv rtl/psc_lane_coord.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: prove-lane prove-lane-fails lane-bench lane-bench-fails
+
+# $(call lane_proof,TASK)
+define lane_proof
+@mkdir -p $(FORMAL)
+@echo "lane proof, task $(1): log in $(FORMAL)/lane_$(1).log"
+@cd tests/formal && timeout $(FORMAL_SECONDS) sby -f -d $(abspath $(FORMAL))/lane_$(1) lane_vertex.sby $(1) \
+    > $(abspath $(FORMAL))/lane_$(1).log 2>&1 || true
+@grep -E "summary: +(engine|successful|failed assertion|reached|unreached)" $(FORMAL)/lane_$(1).log || true
+endef
+
+# The status file holds PASS only for a finished proof, so a time-out, an undecided induction or
+# a tool error all fail here.
+prove-lane: $(LANE_PROOF_FILES)
+	$(call lane_proof,prove)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_prove/status 2>/dev/null)" = PASS ] || \
+	    { echo "lane proof failed or did not finish, see $(FORMAL)/lane_prove.log"; exit 1; }
+	$(call lane_proof,reach)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_reach/status 2>/dev/null)" = PASS ] || \
+	    { echo "the lane proof's rules leave a cover unreached, see $(FORMAL)/lane_reach.log"; exit 1; }
+	@echo "lane proof passed"
+
+# without the descriptor rule, a third descriptor overwrites the vertices of a tile in flight
+prove-lane-fails: $(LANE_PROOF_FILES)
+	$(call lane_proof,no_rule)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_no_rule/status 2>/dev/null)" = FAIL ] || \
+	    { echo "the lane proof did not fail without the descriptor rule, see $(FORMAL)/lane_no_rule.log"; exit 1; }
+	@grep -q "failed assertion .*vertex_held" $(FORMAL)/lane_no_rule.log || \
+	    { echo "the lane proof failed without the descriptor rule, but not on the vertex property"; exit 1; }
+	@echo "the lane proof rejects traffic beyond the descriptor rule, as it must"
+
+# partition bench on the RTL and on a copy with the lane's bubble collapse removed
+LANE_BENCH := $(FORMAL)/lane_bench
+LANE_BENCH_BAD := $(FORMAL)/lane_bench_fails
+LANE_BENCH_PATCH := tests/cases/mutant_96.patch
+LANE_BENCH_FILES := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/psc_ref_pkg.sv tb/psc_part_tb.sv
+
+# $(call lane_bench_run,FOLDER,RTL FOLDER)
+define lane_bench_run
+@mkdir -p $(1)
+@printf '%s\n' $(addprefix $(2)/,$(notdir $(PART_RTL))) $(LANE_BENCH_FILES) > $(1)/files.f
+@echo "partition bench, test lane_refill: log in $(1)/simulation.log"
+@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,psc_part_tb,$(1)/files.f) +test=lane_refill \
+    > $(1)/simulation.log 2>&1 || status=$$?; echo $$status > $(1)/status
+endef
+
+lane-bench:
+	$(call lane_bench_run,$(LANE_BENCH),rtl)
+	@grep -E "^(credit|request timing|bench:)" $(LANE_BENCH)/simulation.log || true
+	@if [ "$$(cat $(LANE_BENCH)/status)" = 0 ] && grep -qx "BENCH PASS" $(LANE_BENCH)/simulation.log; then \
+	    echo "partition bench passed"; \
+	else \
+	    grep -m 10 "ERROR" $(LANE_BENCH)/simulation.log; \
+	    echo "partition bench failed (exit $$(cat $(LANE_BENCH)/status))"; exit 1; \
+	fi
+
+lane-bench-fails: $(LANE_BENCH_PATCH)
+	@rm -rf $(LANE_BENCH_BAD)
+	@mkdir -p $(LANE_BENCH_BAD)
+	@cp -r rtl $(LANE_BENCH_BAD)/rtl
+	@patch --quiet --no-backup-if-mismatch -d $(LANE_BENCH_BAD) -p1 < $(LANE_BENCH_PATCH)
+	$(call lane_bench_run,$(LANE_BENCH_BAD),$(LANE_BENCH_BAD)/rtl)
+	@if grep -qx "BENCH PASS" $(LANE_BENCH_BAD)/simulation.log; then \
+	    echo "the partition bench passed a lane that stops while it has no credit"; exit 1; fi
+	@grep -m 3 "ERROR at edge [0-9]*: request [0-9]* at edge" $(LANE_BENCH_BAD)/simulation.log || \
+	    { tail -5 $(LANE_BENCH_BAD)/simulation.log; echo "the partition bench did not fail on request timing"; exit 1; }
+	@echo "the partition bench rejects the bad case, as it must"
