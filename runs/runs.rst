@@ -265,3 +265,13 @@ the arms.
      - 0
      - 4,609 (top)
      - :doc:`closure_signoff`
+   * - partition lane bench and descriptor-rule proof
+     - RTL at freeze
+     - sign-off ``design``, ``bench``, ``coverage``, ``mutants``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`psc_part_lane_mutants`

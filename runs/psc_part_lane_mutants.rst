@@ -1,0 +1,65 @@
+Surviving lane mutants
+======================
+
+The partition's sign-off run of commit 4175fbd killed 18 of its 20 control
+mutants. Both survivors are in the lane's coordinate stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 96, ``psc_lane_coord.sv`` line 212
+     - ``!source_valid`` stuck at 0 in the lane's advance, so an empty last
+       stage is not refilled while the output is blocked
+     - killed by the lane bench
+   * - 101, ``psc_lane_coord.sv`` line 273
+     - ``fetch_pixel == '0`` stuck at 1 in the vertex load, so the
+       vertices are reloaded from the tile's queue entry at every pixel
+     - proved unobservable under the descriptor rule, still listed
+
+Mutant 96
+---------
+
+The top's traffic never starves a lane long enough for its pipeline to fill
+behind a missing credit, so no bench through the top reached the state. The
+partition's interface allows it, and the interface section now gives the
+edge of every coordinate request as a rule. The lane bench
+(``tb/psc_part_tb.sv``, ``+test=lane_refill``) uses up every credit on the
+first tile, lets the second tile's pipeline fill, returns credits one at a
+time and sends a fourth descriptor in the cycle of the second tile's 256th
+request. On the RTL each returned credit gives a request three edges later::
+
+    credit 0 sampled at edge 311, request at edge 314
+    request timing: 1022 requests checked at their exact edge, 2 against a lower bound
+
+With mutant 96 applied (``make lane-bench-fails``)::
+
+    ERROR at edge 320: request 256 at edge 320, expected at edge 314
+
+Sign-off runs the bench as an ``[[extra_bench]]``. ``signoff run
+signoff/psc_part.toml --only design,bench,coverage,mutants`` on the files
+of commit e96630a then gave 19 of 20 control mutants, with lines 316 of 316
+and branches 67 of 67. Sign-off does not count an extra bench at a release.
+
+Mutant 101
+----------
+
+A descriptor is outstanding until the cycle of its tile's 256th request,
+and at most two may be outstanding. Under that rule the queue entry that a
+later pixel reads still holds the vertices loaded with the tile's first
+pixel, so reloading them changes nothing. ``make prove-lane`` proves this
+by k-induction on the lane alone (depth 12, about 1 s), with seven helper
+invariants on the counters, queue pointers and fetch stage proved beside
+it, and a cover task that reaches two tiles, so the rule cannot make the
+proof empty. Without the rule (``make prove-lane-fails``) the property fails
+at step 9, where a third descriptor overwrites a tile in flight. A PDR run
+without the helper invariants had not finished after 20 minutes and was
+stopped.
+
+Not done: the proof shows the invariant, and that mutant 101 changes no
+output follows from it by argument, not by an equivalence proof of the two
+designs. The exact request timing also rests on the lane's 32-entry
+fraction queue never filling, which holds by count (at most 24 entries
+under both credit rules) but is not proved.
