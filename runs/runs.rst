@@ -275,3 +275,13 @@ the arms.
      - not run
      - not run
      - :doc:`psc_part_lane_mutants`
+   * - release 1.0: ``make signoff`` and the hand-off set from a clean checkout of commit 4f9d393
+     - RTL at freeze
+     - GDS, sign-off of both levels, SIGNOFF PASS, 14 of 14 steps
+     - 32.3 (partition), 58.3 (top)
+     - 0
+     - 4.6 (partition), 2.7 (top)
+     - not read
+     - 0
+     - 4,609 (top)
+     - :doc:`release_1_0`
