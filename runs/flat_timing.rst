@@ -124,6 +124,22 @@ against 241.7 ps). Top port slacks here differ from the top's sign-off by
 up to that much. Coupling between partition pins that the top
 ties together is counted on both sides.
 
+Partition pins tied together at the top
+---------------------------------------
+
+Each reading of the partition's SPEF warns that several entries of two nets
+are summed, three times for each: ``_08907_`` and ``_08908_`` for
+``u_part0``, and two other nets for each other instance, 24 warnings a run.
+Those are top nets. Synthesis of the top merged the equal registers that
+drive bits 6 and 7 of every bank's address, so one top net feeds
+``bank_addr[6]``, ``[14]``, ``[22]`` and ``[30]`` of an instance, and another
+the bits 7, 15, 23 and 31 (read from the top's routed netlist of release
+1.0). Flat, the four partition port nets under each of them are one net, so
+the four entries that the partition's SPEF holds for them are summed onto
+it: the three warnings are the second to fourth entry. The driver then sees
+the load of all four port wires, which is what hangs on it. The partition
+timed alone reads the same SPEF with no warning.
+
 Thinnest hold path
 ------------------
 
