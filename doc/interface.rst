@@ -506,6 +506,40 @@ were still unsent is only bounded. It is not sent before *c* + 9, *r* + 1 or
 *k* + 3, and can be later, because a held pipeline also holds the empty stages
 in front of it.
 
+Credits
+~~~~~~~
+
+Three credit loops cross the partition edge. The top follows these rules,
+and the request timing above holds only while it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - After reset
+     - Returned on
+     - Rule for the top
+   * - coordinate
+     - 8
+     - ``coord_credit``
+     - returned for a request only when the top issues that request's read
+   * - return buffer
+     - 16
+     - ``credit_rb``
+     - a read is issued only against one, and ``texel_in_valid`` comes only
+       for an issued read
+   * - pixel
+     - 12
+     - ``pixel_credit``
+     - returned only for a pixel received
+
+Every coordinate request writes an entry of the lane's 32-entry fraction
+queue, and the filter frees it when it takes the request's texels. Under
+these rules a request is either held by the top against a coordinate credit
+or read against a return-buffer credit, so the queue holds at most 24
+entries and never holds the lane. It reaches 24 when the pixel credits are
+withheld. ``make prove-lane`` proves the bound on the whole partition.
+
 Where requests meet
 -------------------
 

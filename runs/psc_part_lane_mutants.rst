@@ -60,6 +60,38 @@ stopped.
 
 Not done: the proof shows the invariant, and that mutant 101 changes no
 output follows from it by argument, not by an equivalence proof of the two
-designs. The exact request timing also rests on the lane's 32-entry
-fraction queue never filling, which holds by count (at most 24 entries
-under both credit rules) but is not proved.
+designs.
+
+Fraction queue bound
+--------------------
+
+The exact request timing that the lane bench checks also rests on the
+lane's 32-entry fraction queue never filling, since a full queue holds the
+lane. Each request writes an entry, and the filter frees it when it takes
+the request's texels. A second proof (``make prove-lane``, tasks of
+``tests/formal/part_fraction.sby``) takes the whole partition, with the
+bank SRAMs cut to free outputs, and the top's side as assumptions at the
+pins: a coordinate credit only for a request that the top holds and only
+against a return-buffer credit, texels only for an issued read, and a pixel
+credit only for a pixel sent, with the descriptor rule. Three counting
+lemmas make the bound inductive (depth 4, about 1 s on smtbmc z3)::
+
+    coordinate loop    credits + coord_credit_q + coord_valid + held by the top = 8
+    return loop        top's credits + credit_rb + reads in flight + lane_valid + entries = 16
+    fractions          fraction_count = coord_valid + held + in flight + lane_valid + entries
+
+The first two give ``fraction_count`` at most 8 + 16 = 24. A cover
+reaches 24 at step 33, and without the return-buffer credit rule (``make
+prove-lane-fails``) the queue fills to 32 at step 41, where the top returns
+coordinate credits for reads that it could not issue. The pixel credits
+play no part in the bound. The rules are now stated in the interface
+manual (Interfaces, Partition, Credits).
+
+The model lets the top act in the same cycle as the cause of each step,
+which no top can do, and leaves the texel delay unbounded, so any real top
+within the rules is covered. One step is one cycle. The run stops if a
+clock gate stays in the model, and none does, since no register that the
+counts reach is gated. The proof counts entries only, not their values or
+order. The failing case runs on a bounded model checker with its trace
+replayed on z3, because smtbmc took 533 s to reach step 41.
+

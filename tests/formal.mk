@@ -3,37 +3,56 @@ FORMAL := $(BUILD)/formal
 FORMAL_SECONDS := 900
 LANE_PROOF_FILES := tests/formal/lane_vertex.sby tests/formal/psc_lane_formal.v tests/formal/psc_lane_vertex_rules.sv \
     rtl/psc_pkg.sv rtl/psc_clock_gate.sv rtl/psc_lane_coord.sv tb/models/ICGx1_ASAP7_75t_L.sv
+FRACTION_PROOF_FILES := tests/formal/part_fraction.sby tests/formal/psc_part_formal.v \
+    tests/formal/psc_part_fraction_rules.sv $(PART_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
 
 .PHONY: prove-lane prove-lane-fails lane-bench lane-bench-fails
 
-# $(call lane_proof,TASK)
-define lane_proof
+# $(call formal_task,SBY FILE,NAME,TASK)
+define formal_task
 @mkdir -p $(FORMAL)
-@echo "lane proof, task $(1): log in $(FORMAL)/lane_$(1).log"
-@cd tests/formal && timeout $(FORMAL_SECONDS) sby -f -d $(abspath $(FORMAL))/lane_$(1) lane_vertex.sby $(1) \
-    > $(abspath $(FORMAL))/lane_$(1).log 2>&1 || true
-@grep -E "summary: +(engine|successful|failed assertion|reached|unreached)" $(FORMAL)/lane_$(1).log || true
+@echo "$(2) proof, task $(3): log in $(FORMAL)/$(2)_$(3).log"
+@cd tests/formal && timeout $(FORMAL_SECONDS) sby -f -d $(abspath $(FORMAL))/$(2)_$(3) $(1) $(3) \
+    > $(abspath $(FORMAL))/$(2)_$(3).log 2>&1 || true
+@grep -E "summary: +(engine|successful|failed assertion|reached|unreached)" $(FORMAL)/$(2)_$(3).log || true
 endef
+
+lane_proof = $(call formal_task,lane_vertex.sby,lane,$(1))
+fraction_proof = $(call formal_task,part_fraction.sby,fraction,$(1))
 
 # The status file holds PASS only for a finished proof, so a time-out, an undecided induction or
 # a tool error all fail here.
-prove-lane: $(LANE_PROOF_FILES)
+prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES)
 	$(call lane_proof,prove)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_prove/status 2>/dev/null)" = PASS ] || \
 	    { echo "lane proof failed or did not finish, see $(FORMAL)/lane_prove.log"; exit 1; }
 	$(call lane_proof,reach)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_reach/status 2>/dev/null)" = PASS ] || \
 	    { echo "the lane proof's rules leave a cover unreached, see $(FORMAL)/lane_reach.log"; exit 1; }
+	$(call fraction_proof,prove)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/fraction_prove/status 2>/dev/null)" = PASS ] || \
+	    { echo "fraction queue proof failed or did not finish, see $(FORMAL)/fraction_prove.log"; exit 1; }
+	$(call fraction_proof,reach)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/fraction_reach/status 2>/dev/null)" = PASS ] && \
+	    grep -q "reached cover statement .*fraction_full" $(FORMAL)/fraction_reach.log || \
+	    { echo "the fraction queue does not reach its bound under the rules, see $(FORMAL)/fraction_reach.log"; exit 1; }
 	@echo "lane proof passed"
 
-# without the descriptor rule, a third descriptor overwrites the vertices of a tile in flight
-prove-lane-fails: $(LANE_PROOF_FILES)
+# Without the descriptor rule, a third descriptor overwrites the vertices of a tile in flight.
+# Without the return-buffer credit rule, the top returns coordinate credits for reads that it
+# could not issue, and the fraction queue fills.
+prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES)
 	$(call lane_proof,no_rule)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_no_rule/status 2>/dev/null)" = FAIL ] || \
 	    { echo "the lane proof did not fail without the descriptor rule, see $(FORMAL)/lane_no_rule.log"; exit 1; }
 	@grep -q "failed assertion .*vertex_held" $(FORMAL)/lane_no_rule.log || \
 	    { echo "the lane proof failed without the descriptor rule, but not on the vertex property"; exit 1; }
-	@echo "the lane proof rejects traffic beyond the descriptor rule, as it must"
+	$(call fraction_proof,no_credit)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/fraction_no_credit/status 2>/dev/null)" = FAIL ] || \
+	    { echo "the fraction queue proof did not fail without the return-buffer credit rule, see $(FORMAL)/fraction_no_credit.log"; exit 1; }
+	@grep -q "failed assertion .*fraction_room" $(FORMAL)/fraction_no_credit.log || \
+	    { echo "the fraction queue proof failed without the return-buffer credit rule, but not on the full queue"; exit 1; }
+	@echo "the lane proofs reject traffic beyond the descriptor and credit rules, as they must"
 
 # partition bench on the RTL and on a copy with the lane's bubble collapse removed
 LANE_BENCH := $(FORMAL)/lane_bench
