@@ -6,7 +6,25 @@ LANE_PROOF_FILES := tests/formal/lane_vertex.sby tests/formal/psc_lane_formal.v 
 FRACTION_PROOF_FILES := tests/formal/part_fraction.sby tests/formal/psc_part_formal.v \
     tests/formal/psc_part_fraction_rules.sv $(PART_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
 
-.PHONY: prove-lane prove-lane-fails lane-bench lane-bench-fails
+MITER_PROOF_FILES := tests/formal/lane_miter.sby tests/formal/psc_lane_miter_formal.v tests/formal/psc_lane_miter.sv \
+    tests/formal/psc_lane_vertex_rules.sv rtl/psc_pkg.sv rtl/psc_clock_gate.sv rtl/psc_lane_coord.sv \
+    tb/models/ICGx1_ASAP7_75t_L.sv
+LANE_MUTANT_PATCH := tests/cases/mutant_101.patch
+LANE_MUTANT_DIR := $(FORMAL)/lane_mutant_101
+
+.PHONY: prove-lane prove-lane-fails prove-lane-outputs lane-bench lane-bench-fails
+
+# the lane with mutant 101 applied, renamed so that the miter holds both
+$(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv: rtl/psc_lane_coord.sv $(LANE_MUTANT_PATCH)
+	@rm -rf $(LANE_MUTANT_DIR)
+	@mkdir -p $(LANE_MUTANT_DIR)/rtl
+	@cp rtl/psc_lane_coord.sv $(LANE_MUTANT_DIR)/rtl/
+	@patch --quiet --no-backup-if-mismatch -d $(LANE_MUTANT_DIR) -p1 < $(LANE_MUTANT_PATCH)
+	@sed -i 's/^module psc_lane_coord\b/module psc_lane_coord_mutant/' $@
+	@grep -q '^module psc_lane_coord_mutant' $@ || { echo "the mutant lane was not renamed"; exit 1; }
+	@! cmp -s rtl/psc_lane_coord.sv $@ || { echo "the mutant patch changed nothing"; exit 1; }
+
+prove-lane prove-lane-fails prove-lane-outputs: export LANE_MUTANT_RTL := $(abspath $(LANE_MUTANT_DIR))/rtl/psc_lane_coord.sv
 
 # $(call formal_task,SBY FILE,NAME,TASK)
 define formal_task
@@ -19,10 +37,11 @@ endef
 
 lane_proof = $(call formal_task,lane_vertex.sby,lane,$(1))
 fraction_proof = $(call formal_task,part_fraction.sby,fraction,$(1))
+miter_proof = $(call formal_task,lane_miter.sby,miter,$(1))
 
 # The status file holds PASS only for a finished proof, so a time-out, an undecided induction or
 # a tool error all fail here.
-prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES)
+prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
 	$(call lane_proof,prove)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_prove/status 2>/dev/null)" = PASS ] || \
 	    { echo "lane proof failed or did not finish, see $(FORMAL)/lane_prove.log"; exit 1; }
@@ -36,12 +55,19 @@ prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/fraction_reach/status 2>/dev/null)" = PASS ] && \
 	    grep -q "reached cover statement .*fraction_full" $(FORMAL)/fraction_reach.log || \
 	    { echo "the fraction queue does not reach its bound under the rules, see $(FORMAL)/fraction_reach.log"; exit 1; }
+	$(call miter_proof,prove)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/miter_prove/status 2>/dev/null)" = PASS ] || \
+	    { echo "mutant 101 miter proof failed or did not finish, see $(FORMAL)/miter_prove.log"; exit 1; }
+	$(call miter_proof,reach)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/miter_reach/status 2>/dev/null)" = PASS ] && \
+	    grep -q "reached cover statement .*mutant_reload" $(FORMAL)/miter_reach.log || \
+	    { echo "mutant 101 never reloads the vertices under the rules, see $(FORMAL)/miter_reach.log"; exit 1; }
 	@echo "lane proof passed"
 
 # Without the descriptor rule, a third descriptor overwrites the vertices of a tile in flight.
 # Without the return-buffer credit rule, the top returns coordinate credits for reads that it
 # could not issue, and the fraction queue fills.
-prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES)
+prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
 	$(call lane_proof,no_rule)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_no_rule/status 2>/dev/null)" = FAIL ] || \
 	    { echo "the lane proof did not fail without the descriptor rule, see $(FORMAL)/lane_no_rule.log"; exit 1; }
@@ -52,7 +78,20 @@ prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES)
 	    { echo "the fraction queue proof did not fail without the return-buffer credit rule, see $(FORMAL)/fraction_no_credit.log"; exit 1; }
 	@grep -q "failed assertion .*fraction_room" $(FORMAL)/fraction_no_credit.log || \
 	    { echo "the fraction queue proof failed without the return-buffer credit rule, but not on the full queue"; exit 1; }
+	$(call miter_proof,no_rule)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/miter_no_rule/status 2>/dev/null)" = FAIL ] || \
+	    { echo "the mutant 101 miter did not fail without the descriptor rule, see $(FORMAL)/miter_no_rule.log"; exit 1; }
+	@grep -q "failed assertion .*vertex_equal" $(FORMAL)/miter_no_rule.log || \
+	    { echo "the mutant 101 miter failed without the descriptor rule, but not on the vertex registers"; exit 1; }
 	@echo "the lane proofs reject traffic beyond the descriptor and credit rules, as they must"
+
+# Mutant 101 against the lane on every output. This proof does not finish within its time limit;
+# it is kept as an open item, not run by the continuous integration.
+prove-lane-outputs: $(MITER_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
+	$(call miter_proof,outputs)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/miter_outputs/status 2>/dev/null)" = PASS ] || \
+	    { echo "mutant 101 output miter failed or did not finish, see $(FORMAL)/miter_outputs.log"; exit 1; }
+	@echo "mutant 101 output miter passed"
 
 # partition bench on the RTL and on a copy with the lane's bubble collapse removed
 LANE_BENCH := $(FORMAL)/lane_bench

@@ -58,13 +58,16 @@ module psc_lane_vertex_rules
       vertex_held: assert (fetch_vertex == place_vertex);
   end
 
-  // the vertex property is active with two descriptors held and with requests going out
+  // the vertex property is active with two descriptors held and with requests going out; the
+  // mutant miter leaves these to the lane proof and reaches its own
+`ifndef SKIP_RULE_COVERS
   always_comb begin
     if (reset_seen && rst_n) begin
       cover (advance && fetch_valid && fetch_pixel == 8'd3 && outstanding == 2'd2 && input_valid);
       cover (advance && fetch_valid && fetch_pixel == 8'd9 && coord_valid && pending == 2'd2);
     end
   end
+`endif
 
   // Pixels issued but not yet counted as requests, and whether some of them belong to a tile
   // that has left the queue front. These lemmas make the vertex property inductive.
