@@ -17,7 +17,8 @@ mutants. Both survivors are in the lane's coordinate stage.
    * - 101, ``psc_lane_coord.sv`` line 273
      - ``fetch_pixel == '0`` stuck at 1 in the vertex load, so the
        vertices are reloaded from the tile's queue entry at every pixel
-     - proved unobservable under the descriptor rule, still listed
+     - proved unobservable under the descriptor rule up to the edge stage,
+       still listed
 
 Mutant 96
 ---------
@@ -58,9 +59,45 @@ at step 9, where a third descriptor overwrites a tile in flight. A PDR run
 without the helper invariants had not finished after 20 minutes and was
 stopped.
 
-Not done: the proof shows the invariant, and that mutant 101 changes no
-output follows from it by argument, not by an equivalence proof of the two
-designs.
+Mutant 101 against the lane
+---------------------------
+
+A miter then compares the lane with a copy that has the mutant applied
+(``tests/cases/mutant_101.patch``, applied and renamed in the build
+folder): ``tests/formal/lane_miter.sby`` with ``psc_lane_miter.sv``. Both
+lanes take the same inputs under the descriptor rule, start in one state
+and take reset at the first edge. ``make prove-lane`` on the files of
+commit 28d5c37, task ``prove`` (k-induction on smtbmc yices, depth 12,
+97 s), proves that every register the vertex registers depend on holds the
+same value in both lanes at every step, namely the input stage, the two
+queue entries, the pixel sequence, the fetch and place stages, the six
+valid bits, the coordinate credits and the fraction count, and that the
+vertex registers are equal whenever the place stage is valid. The mutant
+loads them in the reset cycle and at every later pixel; the reference loads
+them only at a tile's first pixel. Task ``reach`` reaches the mutant's
+extra load at a later pixel with a second descriptor held (step 9, 66 s),
+so the rule does not empty the proof. Without the rule (``make
+prove-lane-fails``, task ``no_rule``) the vertex registers differ at step
+11, where a third descriptor overwrites the queue entry of the tile in
+flight (68 s).
+
+The stages behind the vertex registers are the same code in both lanes,
+and the edge stage reads the vertices only when the place stage is valid,
+since its clock gate takes ``advance & place_valid``
+(``psc_lane_coord.sv`` line 294). With the vertices equal at every such
+load, the two lanes give equal outputs. That last step is read from the
+RTL, not proved.
+
+Not done: the miter on every output of the lane (``make
+prove-lane-outputs``, task ``outputs``) did not finish. On the files of
+commit 28d5c37 its base case stayed at step 1 until the 600 s limit
+(smtbmc yices, depth 12), since the solver must show the two copies of the
+carry-save trees equal. Before the miter's reset lemma was added, a run on
+smtbmc z3 stopped at the same limit with the base case at step 11 and its
+induction unfinished, and PDR (abc pdr) on the miter as committed ran 40
+minutes to frame 64 without a result. The target fails and is not
+run by the continuous integration; it stays open in ``signoff/pending``
+with mutant 101.
 
 Fraction queue bound
 --------------------

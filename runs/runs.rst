@@ -275,6 +275,16 @@ the arms.
      - not run
      - not run
      - :doc:`psc_part_lane_mutants`
+   * - partition lane miter of mutant 101 against the lane, commit 28d5c37
+     - RTL at freeze
+     - ``make prove-lane``, ``prove-lane-fails``, ``prove-lane-outputs``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`psc_part_lane_mutants`
    * - release 1.0: ``make signoff`` and the hand-off set from a clean checkout of commit 4f9d393
      - RTL at freeze
      - GDS, sign-off of both levels, SIGNOFF PASS, 14 of 14 steps
