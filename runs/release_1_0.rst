@@ -158,3 +158,36 @@ What stays open
   times the scan enable inside the partitions.
 - Every figure that involves the SRAMs rests on their typical views and is
   an estimate.
+
+Repeat on commit 0059d42
+------------------------
+
+The commits after the release add the fraction queue proof and the mutant
+101 miter to the lane proof step, and change documents only. ``make
+signoff`` from a clean checkout of commit 0059d42 into an empty build
+folder, with 8 jobs, passed 14 of 14 steps in 48 minutes::
+
+    signoff: part_build: pass (130 s)
+    signoff: part_signoff: pass (621 s)
+    signoff: top_build: pass (249 s)
+    signoff: top_signoff: pass (1488 s)
+    signoff: own_checks: pass (7 s)
+    signoff: scan_shift_final: pass (7 s)
+    signoff: flat_timing: pass (27 s)
+    signoff: targets: pass (2 s)
+    signoff: latency_routed: pass (15 s)
+    signoff: pin_table: pass (3 s)
+    signoff: exceptions: pass (19 s)
+    signoff: cell_accounting: pass (4 s)
+    signoff: lane_proof: pass (274 s)
+    signoff: handoff: pass (46 s)
+    signoff: 14 passed, 0 failed
+
+    SIGNOFF PASS psc_part: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS psc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``goals`` passed 2 of 2 and 5 of 5 again, with sign-off 1.6d, and
+``runs/signoff.csv`` came out unchanged, so every figure above holds for
+that commit too. The hand-off set again held 78 files. The release run's
+build folder was gone by then, so the layouts were compared through the
+recorded figures only, not file by file.

@@ -295,3 +295,13 @@ the arms.
      - 0
      - 4,609 (top)
      - :doc:`release_1_0`
+   * - ``make signoff`` from a clean checkout of commit 0059d42, release content with the mutant miter
+     - RTL at freeze
+     - GDS, sign-off of both levels, SIGNOFF PASS, 14 of 14 steps
+     - 32.3 (partition), 58.3 (top)
+     - 0
+     - 4.6 (partition), 2.7 (top)
+     - not read
+     - 0
+     - 4,609 (top)
+     - :doc:`release_1_0`
