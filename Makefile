@@ -72,7 +72,8 @@ endef
 PART := $(BUILD)/psc_part
 PART_RTL := rtl/psc_pkg.sv rtl/psc_clock_gate.sv rtl/psc_sram_256x128.sv rtl/psc_bank_array.sv \
     rtl/psc_extract.sv rtl/psc_lane_coord.sv rtl/psc_return_buffer.sv rtl/psc_bilinear.sv rtl/psc_part.sv
-PART_SDC := $(wildcard constraints/psc_part_*.sdc)
+# the constraints that synthesis and layout read; the view constraints are inputs of the views alone
+PART_SDC := $(addprefix constraints/psc_part_,func.sdc shift.sdc clk_driver.sdc ports.sdc)
 PART_MACROS := fakeram_256x128
 PART_LIBS = $(slow_libs) $(foreach macro,$(PART_MACROS),$(LIB_DIR)/$(macro).lib)
 
@@ -120,9 +121,9 @@ $(PART)/psc_part_routed.png: $(PART)/final.odb flow/common/image.tcl
 # of its own
 PART_VIEWS := $(PART)/views
 PART_CORNERS := slow typical fast
-part_view_settings = $(part_layout_settings) VIEWS_DIR=$(PART_VIEWS) SDC_VIEW=constraints/psc_part_func_view.sdc
+part_view_settings = $(part_layout_settings) VIEWS_DIR=$(PART_VIEWS) SDC_VIEW=constraints/psc_part_view.sdc
 
-$(PART_VIEWS)/psc_part_%.lib: $(PART)/final.odb flow/psc_part/views.tcl constraints/psc_part_func_view.sdc constraints/psc_part_ports.sdc
+$(PART_VIEWS)/psc_part_%.lib: $(PART)/final.odb flow/psc_part/views.tcl constraints/psc_part_view.sdc constraints/psc_part_ports.sdc
 	$(call logged,$(PART)/logs/views_$*.log,$(part_view_settings) THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT_RUN) flow/psc_part/views.tcl)
 
 $(PART_VIEWS)/psc_part.lef: $(PART_VIEWS)/psc_part_slow.lib

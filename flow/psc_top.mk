@@ -16,7 +16,7 @@ PART_VIEW_LIB_TYPICAL ?= $(PART_VIEWS)/psc_part_typical.lib
 PART_VIEW_LIB_FAST ?= $(PART_VIEWS)/psc_part_fast.lib
 
 PART_VIEW_STAGE := $(PART)/3_3_detail
-PART_VIEW_SDC := constraints/psc_part_func_view.sdc constraints/psc_part_ports.sdc
+PART_VIEW_SDC := constraints/psc_part_view.sdc constraints/psc_part_ports.sdc
 part_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(PART_MACROS),$(LEF_DIR)/$(macro).lef)
 corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
     $(foreach macro,$(PART_MACROS),$(LIB_DIR)/$(macro).lib)

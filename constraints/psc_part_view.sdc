@@ -1,8 +1,8 @@
 set clk_period 888.888
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# the functional mode holds every scan flop and clock gate out of test
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free, unlike in the functional mode, so that every view carries its setup and
+# hold arcs and the top can time the enable into each partition
 
 # no driving cell on clk, so that the timing views leave the top's clock buffer out of every arc
 source constraints/psc_part_ports.sdc
