@@ -49,3 +49,32 @@ flat-timing-fails:
 	@test ! -e $(FLAT)/fails/interface_without_path/summary.txt || \
 	    { echo "flat timing left a summary behind on the bad case interface_without_path"; exit 1; }
 	@echo "flat timing rejects all three bad cases, as it must"
+
+# The top's own shift timing into every partition's scan_en pin, through the arcs of the
+# partition's views, one corner a session: setup at SS and hold at FF.
+SCAN_ENABLE := $(FLAT)/scan_enable_views
+
+# $(call scan_enable_env,CORNER,OUT FILE,PARTITION VIEW)
+scan_enable_env = THREADS=$(THREADS) SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_OUT=$(2) SCAN_ENABLE_PART_VIEW=$(3) \
+    SCAN_ENABLE_TOP_DIR=$(FLAT_TOP_DIR) SCAN_ENABLE_SDC=constraints/psc_top/shift.sdc \
+    SCAN_ENABLE_LIBS='$(call corner_libs,$(call corner_tag,$(1))) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)'
+
+.PHONY: scan-enable-views scan-enable-views-fails
+scan-enable-views: part-views top-routed
+	$(call logged,$(SCAN_ENABLE)/slow.log,$(call scan_enable_env,slow,$(SCAN_ENABLE)/slow.txt,$(PART_VIEWS)/psc_part_slow.lib) \
+	    $(LAYOUT_RUN) scripts/scan_enable_views.tcl)
+	$(call logged,$(SCAN_ENABLE)/fast.log,$(call scan_enable_env,fast,$(SCAN_ENABLE)/fast.txt,$(PART_VIEWS)/psc_part_fast.lib) \
+	    $(LAYOUT_RUN) scripts/scan_enable_views.tcl)
+	@cat $(SCAN_ENABLE)/slow.txt $(SCAN_ENABLE)/fast.txt
+
+# a view without the scan_en arcs, as released in 1.0, must fail the check
+scan-enable-views-fails: part-views top-routed tests/cases/make_view_without_scan_en.py
+	@mkdir -p $(SCAN_ENABLE)/fails
+	@python3 tests/cases/make_view_without_scan_en.py $(PART_VIEWS)/psc_part_slow.lib $(SCAN_ENABLE)/fails/psc_part_slow.lib
+	@if $(call scan_enable_env,slow,$(SCAN_ENABLE)/fails/slow.txt,$(SCAN_ENABLE)/fails/psc_part_slow.lib) \
+	    $(LAYOUT_RUN) scripts/scan_enable_views.tcl > $(SCAN_ENABLE)/fails/slow.log 2>&1; then \
+	    echo "the scan enable check passed a view without scan_en arcs"; exit 1; fi
+	@grep -q "^scan enable views: FAIL: no setup path from clk ends at u_part[0-3]/scan_en" $(SCAN_ENABLE)/fails/slow.log || \
+	    { tail -5 $(SCAN_ENABLE)/fails/slow.log; echo "the scan enable check failed on the bad view, but not for its own reason"; exit 1; }
+	@grep "^scan enable views: FAIL" $(SCAN_ENABLE)/fails/slow.log
+	@echo "the scan enable check rejects a view without scan_en arcs, as it must"

@@ -247,9 +247,9 @@ foreach part $parts {
     }
 }
 
-# The partition's timing views have no arc on scan_en, so the top's own shift timing stops at the
-# partition pin. Here every scan enable inside the partitions, of flops and clock gates, must be
-# timed from the port in shift.
+# The top's own shift timing stops at the partition's scan_en pin, on the arcs of its views. Here
+# every scan enable inside the partitions, of flops and clock gates, must be timed from the port
+# in shift.
 foreach part $parts {
     set enables {}
     set gates [get_cells -quiet -filter "ref_name =~ ICG*" $part/*]

@@ -38,7 +38,7 @@ step top_signoff signoff run signoff/psc_top.toml -j "$jobs" --record
 # the project's own checks on the final layouts
 step own_checks make THREADS="$jobs" checks
 step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
-step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails
+step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails scan-enable-views scan-enable-views-fails
 step targets make THREADS="$jobs" check-targets
 step latency_routed make THREADS="$jobs" latency-routed
 step pin_table make THREADS="$jobs" pin-table pin-table-fails
