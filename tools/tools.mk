@@ -9,6 +9,14 @@ LAYOUT_RUN = LAYOUT_EXTENSIONS=tools/layout.tcl $(LAYOUT) -exit
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -threads $(THREADS) -exit
 
+# the open timer, which reads the hand-off constraints as chip integration would
+TIMER := sta
+TIMER_RUN = $(TIMER) -no_splash -no_init -threads $(THREADS) -exit
+
+# parasitics of the hand-off set, in the open layout tool's extractor, whose SPEF is the one that
+# sign-off reads; the router's own extraction gives about 7.5% more wire capacitance
+EXTRACTION_RUN = $(VIEWER) -no_init -threads $(THREADS) -exit
+
 # merge of the routed layout with the cell layouts, in the open layout editor
 GDS_MERGE := klayout
 GDS_MERGE_RUN = $(GDS_MERGE) -zz -r
