@@ -422,9 +422,10 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels in ``build/handoff``,
-with a SHA-256 manifest, and fails if any file is missing or empty. The
-chip uses those of ``psc_top``. The partition's views are there for flat
-timing and for a later change inside the partition.
+with a SHA-256 manifest, and fails if any file is missing or empty or if a
+constraint file fails its check below. The chip uses those of ``psc_top``.
+The partition's views are there for flat timing and for a later change
+inside the partition.
 
 .. list-table::
    :header-rows: 1
@@ -444,21 +445,98 @@ timing and for a later change inside the partition.
    * - ``psc_top.v``, ``psc_top.spef``
      - final netlist, with the partitions as ``psc_part`` instances, and its
        parasitics
-   * - ``constraints/``
-     - ``func.sdc`` and ``shift.sdc``, which add the clock drivers to
-       ``func_views.sdc`` and ``shift_views.sdc``, and ``common.sdc``
+   * - ``psc_top_func.sdc``, ``psc_top_shift.sdc``
+     - constraints of each mode as resolved on the final layout, in one
+       file that reads no other: clocks, uncertainty, derates, drivers and
+       loads, case analysis, each port delay as a number against its clock
+       and reference pin, and each exception under the comment that gives
+       its reason
    * - ``psc_top_pins.csv``, ``psc_top_scan_chains.txt``
      - the pin table and the scan chain table
    * - ``psc_top_power.toml``, ``clock_insertion.txt``
      - the bump feed points and the clock insertion figures
    * - ``psc_part`` files
      - GDS, abstract, Liberty of the three corners, netlist, SPEF,
-       constraints, pin table, scan chains and feed points of the partition
+       constraints of each mode in the form above, pin table, scan chains
+       and feed points of the partition
+   * - ``constraints_check.txt``
+     - worst setup and hold slack of each constraint file against the
+       level's sign-off, by mode and corner
    * - ``flat_timing/``
      - flat timing reports of ``func`` and ``shift`` at SS and FF: summary,
        worst paths, the crossbar, each partition edge and each interface
    * - ``doc/``
      - these notes and the specification
+
+The repository's SDC files read one another, and their port delays count
+from the mean clock arrival through a procedure of the sign-off
+installation, so they can't be read elsewhere. The set carries instead
+what the timer holds after it has read them on the final layout and its
+SPEF, with the clock tree built and the clocks propagated, as written by
+its ``write_sdc``. Times are in ps and loads in fF, the units of the kit's
+Liberty, and the ``set_units`` line at the top of each file makes a session
+in other units warn.
+
+A port delay counts from the clock arrival at a reference register.
+Sign-off times each corner in a session of its own, in which the
+constraints take the register nearest the mean arrival of that corner, and
+that is another register at SS than at FF. Each file serves both corners
+with one register per clock, the one whose early and late arrivals at SS
+and at FF come closest to those of the two corners' own registers. The
+header of the file names it with its distance from them.
+
+Each file is then read in a fresh OpenSTA session with the set's netlist,
+SPEF and views and the kit's Liberty of the corner, and for the top also
+the partition's view of that corner and the mesh SRAM's Liberty, under the
+timer's default settings. The check fails on a line that reads another
+file, on any warning while the file is read (an object not found among
+them), and on a worst setup or hold slack that differs from the level's
+sign-off report by more than 1 ps, at SS and FF in both modes.
+``constraints_check.txt`` holds the figures.
+
+What the top's timing models leave out
+--------------------------------------
+
+Writing a timing model leaves out every path exception with ``-to`` or
+``-through``. In ``psc_top`` these are the four crossing exceptions of
+``func``, and the models carry no other exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Paths it covers
+     - Ports and clocks in the models
+   * - ``set_max_delay 888.888 -ignore_clock_latency -from clk -to pclk``
+     - 150 register-to-register paths inside the block, status copies and
+       synchronizer first stages on ``pclk``
+     - none
+   * - ``set_max_delay 888.888 -ignore_clock_latency -from pclk -to clk``
+     - 112 register-to-register paths inside the block, configuration copies
+       and synchronizer first stages on ``clk``
+     - none
+   * - ``set_false_path -hold -from clk -to pclk``
+     - the 150 paths above
+     - none
+   * - ``set_false_path -hold -from pclk -to clk``
+     - the 112 paths above
+     - none
+
+Every arc of the models refers to the clock that its port is constrained on
+(``apb_*``, ``scan_in[3]`` and ``scan_out[3]`` to ``pclk``, every other
+timed port to ``clk``). No port path crosses between the clocks, so the
+models lose no port constraint and no arc is tighter than in the block's
+own timing. The bounds on ``rst_n`` and ``presetn`` have ``-from`` alone and
+stay in the models as setup arcs without hold. Chip integration therefore
+needs nothing in place of the four exceptions when it times the block by its
+models. It must keep ``clk`` and ``pclk`` asynchronous to each other at the
+block's pins, or time them as related if the chip relates them, since the
+block's crossings assume no phase relation. For timing with the block's
+netlist and parasitics, the hand-off constraints carry all four exceptions.
+
+The top's models are written in ``func``, where ``scan_en`` is held at 0,
+so ``scan_en`` has no arc in them. The chip times the scan enable in
+``shift`` from the block's netlist and its ``shift`` constraints.
 
 Limits
 ------
@@ -467,15 +545,40 @@ The SRAMs have typical views only, which all corners use with a derate of
 10% on the SRAM delays. A timing figure on a path through an SRAM is
 therefore an estimate, as are the Liberty models' arcs through them.
 
+The SPEF files of the set are extracted from the final DEF by OpenROAD's
+extractor with the kit's via resistances, the extraction that sign-off
+reads. The flow's own extraction, which writes the views and serves flat
+timing, gives about 7.5% more wire capacitance and leaves out the
+resistance of the vias, so the views and flat timing are slightly
+pessimistic against sign-off.
+
 Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
 full activity, figures of the specification that are themselves estimates.
 On these figures the sustained workload draws 166.7 mW at TT in all, 31.2 mW
 in each partition (top sign-off).
 
-The partitions' timing views have no arc on ``scan_en``. The top's
-``shift`` timing therefore ends the scan enable tree at the top's registers
-and the four partition pins, and does not time it into the partitions. Flat
-timing in ``shift`` does, up to the 23,424 scan enable pins inside them.
+The partitions' timing views carry setup and hold arcs on ``scan_en``
+against ``clk``, since they are written with ``scan_en`` free. The top's own
+``shift`` timing therefore ends at a check on each partition's ``scan_en``
+pin. Flat timing in ``shift`` times the enable further, to each of the 23,424
+scan enable pins inside the partitions. On the final layouts the two agree
+within 14 ps (``make scan-enable-views`` and ``make flat-timing``).
+
+.. list-table:: Scan enable into the partitions in ``shift``, launched on ``clk`` (ps)
+   :header-rows: 1
+
+   * - Check
+     - Top with the partition views
+     - Flat timing
+   * - setup at SS, worst partition (``u_part2``)
+     - 3,940.7
+     - 3,928.6
+   * - hold at FF, worst partition (``u_part0``)
+     - 167.6
+     - 173.4
+
+The view is 12 to 14 ps optimistic on setup in every partition, with more
+than 3.9 ns to spare, and 6 ps pessimistic on hold.
 
 Items still open in the sign-off stand in ``signoff/pending``, each with its
 figure and cause. Those listed so far are partition mutants that survive the

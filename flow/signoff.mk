@@ -47,6 +47,54 @@ scan-chain-tables: part-final top-routed
 	    PART_TABLE=$(SCAN_TABLES)/psc_part_chains.txt TABLE_OUT=$(SCAN_TABLES)/psc_top_chains.txt \
 	    PORT_TABLE_OUT=$(SCAN_TABLES)/psc_top_scan_chains.txt $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
+# parasitics of both final layouts for the set, extracted from the DEF as sign-off extracts them
+HANDOFF_SPEF := $(HANDOFF_WORK)/parasitics
+extract_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS='$(1)' EXTRACT_DEF=$(2) EXTRACT_OUT=$(3)
+
+$(HANDOFF_SPEF)/psc_part.spef: $(PART)/final.odb flow/common/extract.tcl
+	$(call logged,$(HANDOFF_SPEF)/psc_part.log,$(call extract_env,$(PART_LEFS),$(PART)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
+
+$(HANDOFF_SPEF)/psc_top.spef: $(TOP)/final.odb $(PART_VIEW_LEF) flow/common/extract.tcl
+	$(call logged,$(HANDOFF_SPEF)/psc_top.log,$(call extract_env,$(TOP_LEFS),$(TOP)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
+
+# Constraints for chip integration, which can't source the repository's files or the sign-off's
+# procedures: each mode's SDC as the timer resolves it on the final layout at SS and FF, in one
+# file that sources nothing, with each exception under its reason.
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(HANDOFF_WORK)/constraints
+
+# $(call handoff_sdc_env,MODE,SDC,OUT,SPEF)
+handoff_sdc_env = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_PARASITICS=$(4)
+
+$(HANDOFF_SDC)/psc_part_%.sdc: $(PART)/final.odb $(HANDOFF_SPEF)/psc_part.spef scripts/handoff_constraints.tcl $(PART_SDC)
+	$(call logged,$(HANDOFF_SDC)/psc_part_$*.log,$(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
+	    $(call handoff_sdc_env,$*,constraints/psc_part_$*.sdc,$@,$(HANDOFF_SPEF)/psc_part.spef) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
+
+$(HANDOFF_SDC)/psc_top_%.sdc: $(TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST)
+	$(call logged,$(HANDOFF_SDC)/psc_top_$*.log,$(top_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
+	    $(call handoff_sdc_env,$*,constraints/psc_top/$*.sdc,$@,$(HANDOFF_SPEF)/psc_top.spef) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
+
+.PHONY: handoff-constraints
+handoff-constraints: $(foreach level,psc_part psc_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(level)_$(mode).sdc))
+
+# Each file of the set in a fresh session of the open timer, as chip integration reads it: the
+# set's netlist, SPEF and views with the kit's Liberty of the corner. Its worst slack must be that
+# of the level's sign-off report within 1 ps. A failed run is counted and the others still run, so
+# that the table is whole.
+HANDOFF_CHECKS := $(HANDOFF_WORK)/constraints_check
+handoff_check_libs = $(call corner_libs,$(call corner_tag,$(2))) \
+    $(if $(filter psc_top,$(1)),$(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(HANDOFF)/psc_part/psc_part_$(2).lib)
+
+# $(call handoff_sdc_check,LEVEL,MODE,CORNER,NETLIST,SPEF,SDC,RESULT)
+handoff_sdc_check = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(call corner_tag,$(3)) \
+    CHECK_LIBS='$(call handoff_check_libs,$(1),$(3))' CHECK_NETLIST=$(4) CHECK_SPEF=$(5) CHECK_SDC=$(6) \
+    CHECK_REPORT=$(BUILD)/signoff/$(1)/report.json CHECK_OUT=$(7) $(TIMER_RUN) scripts/check_handoff_constraints.tcl
+
+# $(call handoff_sdc_run,LEVEL,MODE,CORNER), a step of the recipe's shell
+handoff_sdc_run = $(call handoff_sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).spef,$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(HANDOFF_CHECKS)/$(1)_$(2)_$(3).txt) \
+    > $(HANDOFF_CHECKS)/$(1)_$(2)_$(3).log 2>&1 || { failed=$$((failed + 1)); grep "^hand-off constraints check: FAIL" $(HANDOFF_CHECKS)/$(1)_$(2)_$(3).log; }; \
+    cat $(HANDOFF_CHECKS)/$(1)_$(2)_$(3).txt >> $(HANDOFF_CHECKS)/table.txt 2>/dev/null;
+
 # Hand-off views of both levels with what chip integration needs beside them: pin assignment, scan
 # chains, supply feed points, clock insertion delays, budgets and flat timing reports. Every file
 # named here must be in the set and not empty.
@@ -54,11 +102,11 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 HANDOFF_FLAT_REPORTS := summary.txt paths.rpt crossbar.rpt $(foreach part,0 1 2 3,edge_u_part$(part).rpt) \
     $(foreach interface,$(FLAT_INTERFACES),interface_$(word 1,$(subst :, ,$(interface))).rpt)
-HANDOFF_FILES := doc/integration.rst doc/plan.rst \
+HANDOFF_FILES := doc/integration.rst doc/plan.rst constraints_check.txt \
     $(addprefix psc_part/,psc_part.gds psc_part.v psc_part.spef psc_part.lef $(foreach corner,$(PART_CORNERS),psc_part_$(corner).lib) \
-        $(notdir $(PART_SDC)) psc_part_pins.csv psc_part_scan_chains.txt psc_part_power.toml) \
+        $(foreach mode,$(HANDOFF_MODES),psc_part_$(mode).sdc) psc_part_pins.csv psc_part_scan_chains.txt psc_part_power.toml) \
     $(addprefix psc_top/,psc_top.gds psc_top.v psc_top.spef psc_top.lef $(foreach corner,$(PART_CORNERS),psc_top_$(corner).lib) \
-        $(addprefix constraints/,$(notdir $(TOP_SDC))) psc_top_pins.csv psc_top_scan_chains.txt psc_top_power.toml \
+        $(foreach mode,$(HANDOFF_MODES),psc_top_$(mode).sdc) psc_top_pins.csv psc_top_scan_chains.txt psc_top_power.toml \
         clock_insertion.txt) \
     $(foreach run,$(HANDOFF_FLAT_RUNS),$(addprefix flat_timing/$(run)/,$(HANDOFF_FLAT_REPORTS)))
 
@@ -75,22 +123,23 @@ handoff_check = missing=0; \
 # sign-off holds equal to the one built from the grid, and the top's [power] table in its
 # sign-off configuration.
 .PHONY: handoff handoff-fails
-handoff: part-final part-views top-routed top-views pin-table flat-timing clock-insertion scan-chain-tables
+handoff: part-final part-views top-routed top-views pin-table flat-timing clock-insertion scan-chain-tables handoff-constraints \
+    $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/doc $(HANDOFF)/psc_part $(HANDOFF)/psc_top/constraints $(HANDOFF)/flat_timing
+	@mkdir -p $(HANDOFF)/doc $(HANDOFF)/psc_part $(HANDOFF)/psc_top $(HANDOFF)/flat_timing
 	@cp $(PART)/final.gds $(HANDOFF)/psc_part/psc_part.gds
 	@cp $(PART)/final.v $(HANDOFF)/psc_part/psc_part.v
-	@cp $(PART)/final.spef $(HANDOFF)/psc_part/psc_part.spef
+	@cp $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF)/psc_part/psc_part.spef
 	@cp $(PART_VIEWS)/psc_part.lef $(PART_VIEWS)/psc_part_*.lib $(HANDOFF)/psc_part/
-	@cp constraints/psc_part_*.sdc $(HANDOFF)/psc_part/
+	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_part_$(mode).sdc) $(HANDOFF)/psc_part/
 	@cp $(PINS_DIR)/psc_part_pins.csv $(HANDOFF)/psc_part/
 	@cp $(SCAN_TABLES)/psc_part_scan_chains.txt $(HANDOFF)/psc_part/
 	@cp signoff/psc_part_power.toml $(HANDOFF)/psc_part/psc_part_power.toml
 	@cp $(TOP)/final.gds $(HANDOFF)/psc_top/psc_top.gds
 	@cp $(TOP)/final.v $(HANDOFF)/psc_top/psc_top.v
-	@cp $(TOP)/final.spef $(HANDOFF)/psc_top/psc_top.spef
+	@cp $(HANDOFF_SPEF)/psc_top.spef $(HANDOFF)/psc_top/psc_top.spef
 	@cp $(TOP_VIEWS)/psc_top.lef $(TOP_VIEWS)/psc_top_*.lib $(HANDOFF)/psc_top/
-	@cp constraints/psc_top/*.sdc $(HANDOFF)/psc_top/constraints/
+	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_top_$(mode).sdc) $(HANDOFF)/psc_top/
 	@cp $(PINS_DIR)/psc_top_pins.csv $(HANDOFF)/psc_top/
 	@cp $(SCAN_TABLES)/psc_top_scan_chains.txt $(HANDOFF)/psc_top/
 	@{ echo "# the [power] table of signoff/psc_top.toml, the feed points of the top's sign-off"; \
@@ -102,15 +151,62 @@ handoff: part-final part-views top-routed top-views pin-table flat-timing clock-
 	    mkdir -p $(HANDOFF)/flat_timing/$$run && cp $(FLAT)/$$run/summary.txt $(FLAT)/$$run/*.rpt $(HANDOFF)/flat_timing/$$run/ || exit 1; \
 	done
 	@cp doc/integration.rst doc/plan.rst $(HANDOFF)/doc/
+	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS)
+	@echo "hand-off constraints check: logs in $(HANDOFF_CHECKS)"
+	@failed=0; \
+	$(foreach level,psc_part psc_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(call handoff_sdc_run,$(level),$(mode),$(corner))))) \
+	{ echo "# worst slack in ps, the open timer on the hand-off files against the sign-off report, within 1 ps"; \
+	  printf "%-8s  %-5s  %-6s  %-5s  %9s  %9s  %10s  %s\n" level mode corner check sign-off hand-off difference verdict; \
+	  cat $(HANDOFF_CHECKS)/table.txt; } > $(HANDOFF)/constraints_check.txt; \
+	cat $(HANDOFF)/constraints_check.txt; \
+	if [ $$failed -gt 0 ]; then echo "hand-off constraints check: $$failed runs failed"; exit 1; fi
 	@$(call handoff_check,$(HANDOFF))
 	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off set in $(HANDOFF), $$(wc -l < $(HANDOFF)/MANIFEST) files and the MANIFEST:"
 	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
+# Bad constraint files, made from the partition's good one, must each fail the check for their
+# own reason: one that sources a repository file, one with a port that the netlist lacks and one
+# in nanoseconds. An exception without a comment above it must stop the writer.
+HANDOFF_SDC_BAD := $(HANDOFF_WORK)/constraints_bad
+
+# $(call handoff_sdc_bad_case,NAME,MESSAGE)
+define handoff_sdc_bad_case
+@echo "hand-off constraints check, bad case $(1): log in $(HANDOFF_SDC_BAD)/$(1).log"
+@if $(call handoff_sdc_check,psc_part,func,slow,$(PART)/final.v,$(PART)/final.spef,$(HANDOFF_SDC_BAD)/$(1).sdc,$(HANDOFF_SDC_BAD)/$(1).txt) \
+    > $(HANDOFF_SDC_BAD)/$(1).log 2>&1; then echo "the hand-off constraints check passed the bad case $(1)"; exit 1; fi
+@grep -q "^hand-off constraints check: FAIL: $(2)" $(HANDOFF_SDC_BAD)/$(1).log || \
+    { tail -5 $(HANDOFF_SDC_BAD)/$(1).log; echo "the check failed the bad case $(1), but not for its own reason"; exit 1; }
+@grep "^hand-off constraints check: FAIL" $(HANDOFF_SDC_BAD)/$(1).log
+endef
+
+.PHONY: handoff-constraints-fails
+handoff-constraints-fails: $(HANDOFF_SDC)/psc_part_func.sdc $(PART)/final.odb tests/cases/handoff_no_reason.sdc
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	@sed '/^set_units /a source constraints/psc_part_ports.sdc' $< > $(HANDOFF_SDC_BAD)/source_line.sdc
+	@sed '0,/get_ports {bank_addr\[0\]}/s//get_ports {bank_address[0]}/' $< > $(HANDOFF_SDC_BAD)/unmatched_port.sdc
+	@sed 's/^set_units -time ps /set_units -time ns /' $< > $(HANDOFF_SDC_BAD)/time_unit.sdc
+	@for name in source_line unmatched_port time_unit; do \
+	    if cmp -s $< $(HANDOFF_SDC_BAD)/$$name.sdc; then echo "the bad case $$name is the good file"; exit 1; fi; \
+	done
+	$(call handoff_sdc_bad_case,source_line,source_line.sdc:[0-9]* reads another file)
+	$(call handoff_sdc_bad_case,unmatched_port,unmatched_port.sdc gives [0-9]* warnings$(comma) 1 of them on objects not found)
+	$(call handoff_sdc_bad_case,time_unit,time_unit.sdc gives 1 warnings$(comma) 0 of them on objects not found)
+	@echo "hand-off constraints writer, bad case no_reason: log in $(HANDOFF_SDC_BAD)/no_reason.log"
+	@if $(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
+	    $(call handoff_sdc_env,func,tests/cases/handoff_no_reason.sdc,$(HANDOFF_SDC_BAD)/no_reason.sdc,$(PART)/final.spef) \
+	    $(LAYOUT_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_SDC_BAD)/no_reason.log 2>&1; then \
+	    echo "the hand-off constraints writer passed an exception without a reason"; exit 1; fi
+	@grep -q "^hand-off constraints: FAIL: .*handoff_no_reason.sdc:[0-9]*: set_false_path has no reason" $(HANDOFF_SDC_BAD)/no_reason.log || \
+	    { tail -5 $(HANDOFF_SDC_BAD)/no_reason.log; echo "the writer failed the bad case no_reason, but not for its own reason"; exit 1; }
+	@grep "^hand-off constraints: FAIL" $(HANDOFF_SDC_BAD)/no_reason.log
+	@test ! -e $(HANDOFF_SDC_BAD)/no_reason.sdc || { echo "the writer left a file behind on the bad case no_reason"; exit 1; }
+	@echo "the hand-off constraints check and writer reject all four bad cases, as they must"
+
 # A set of placeholders with one named file left out and one empty must fail the check on
 # exactly those two.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad_set
-handoff-fails:
+handoff-fails: handoff-constraints-fails
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@for file in $(HANDOFF_FILES); do mkdir -p $(HANDOFF_BAD)/$$(dirname $$file) && echo placeholder > $(HANDOFF_BAD)/$$file; done
 	@rm $(HANDOFF_BAD)/psc_top/clock_insertion.txt
