@@ -31,16 +31,16 @@ psc_top,bench_pixels_per_cycle,3.398
 psc_top,bench_read_latency_cycles,6
 psc_top,bench_workload_end_ns,18220.9
 psc_top,bench_workload_start_ns,1076.9
-psc_top,cell_area_um2,4609.25
+psc_top,cell_area_um2,4617.44
 psc_top,core_area_um2,93415.8
 psc_top,die_area_um2,93415.8
-psc_top,excepted_endpoints,15700
+psc_top,excepted_endpoints,15708
 psc_top,exceptions,13
-psc_top,hold_slack_ns,0.002712
+psc_top,hold_slack_ns,0.002388
 psc_top,max_delays_ns,10.8889
 psc_top,period_ns,0.888888
-psc_top,power_mw,166.7
-psc_top,setup_slack_ns,0.058273
+psc_top,power_mw,166.752
+psc_top,setup_slack_ns,0.048828
 psc_top,synth_cells,20321
-psc_top,timed_endpoints,42296
-psc_top,wire_length_um,408671
+psc_top,timed_endpoints,42300
+psc_top,wire_length_um,409066
