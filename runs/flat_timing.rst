@@ -107,13 +107,57 @@ minimum input delay of 0.
 Scan enable
 -----------
 
-The partition's timing views have no arc on ``scan_en``, so the top's own
-``shift`` timing ends the scan enable tree at the partition pins. Flat timing
-in ``shift`` times it through to every scan enable inside the four
-partitions, 5,856 SE pins in each (5,781 flops and 75 clock gates), 23,424 in
-all, and fails if one is left untimed. The worst of them has 3,978 ps of
-setup at SS (``u_part2``) and 174 ps of hold at FF (``u_part1``). The
-input delay of ``scan_en`` takes 5 ns of the 10 ns shift period.
+Flat timing in ``shift`` times ``scan_en`` through to every scan enable
+inside the four partitions, 5,856 SE pins in each (5,781 flops and 75 clock
+gates), 23,424 in all, and fails if one is left untimed. The input delay of
+``scan_en`` takes 5 ns of the 10 ns shift period.
+
+In release 1.0 the partition's timing views had no arc on ``scan_en``, and
+the top's own ``shift`` timing ended the scan enable tree at the partition
+pins. Flat timing then gave 3,978 ps of setup at SS (``u_part2``) and 174 ps
+of hold at FF (``u_part1``). The views of release 1.0.1 are written with
+``scan_en`` free and carry its setup and hold arcs, and the top was placed
+anew on them. ``make scan-enable-views`` times the top's ``shift`` on those
+views, one corner a session, and compares here with flat timing of the
+same layouts. Both count paths launched on ``clk``:
+
+.. list-table:: Scan enable into each partition, release 1.0.1 layouts (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Setup SS, views
+     - Setup SS, flat
+     - Hold FF, views
+     - Hold FF, flat
+   * - ``u_part0``
+     - 4,205.1
+     - 4,190.9
+     - 167.6
+     - 173.4
+   * - ``u_part1``
+     - 4,169.1
+     - 4,156.0
+     - 178.1
+     - 184.1
+   * - ``u_part2``
+     - 3,940.7
+     - 3,928.6
+     - 285.6
+     - 291.5
+   * - ``u_part3``
+     - 4,079.2
+     - 4,065.9
+     - 211.6
+     - 217.5
+
+The views are 12 to 14 ps optimistic on setup and 6 ps pessimistic on hold.
+The cause of the setup difference was not traced. It is far inside the
+margin. The same enable timed on ``pclk`` falls under the crossing bound of
+``shift``, which ignores clock latency. Against that bound the views read
+about 63 ps more setup than against ``clk``. Flat timing reports the worst
+over both clocks together, so that figure was not compared.
+A view without the arcs, as in release 1.0, fails the check
+(``make scan-enable-views-fails``).
 
 Not checked: the top's port budgets in flat timing count from a mean that
 includes the partitions' registers. At SS that mean lies 3.8 ps ahead of the

@@ -10,7 +10,8 @@ database outside the flow. A routed run gives sign-off's figures on extracted
 wires, with hold after repair, and its overflow as gcell edges above the
 capacity less the router's reserve.
 
-``runs/signoff.csv`` is generated: the sign-off command writes each level's
+The releases, each with its commit and run record, are listed in
+:doc:`releases`. ``runs/signoff.csv`` is generated: the sign-off command writes each level's
 figures to it when run with ``--record``, as ``make signoff`` does.
 
 .. list-table::
@@ -305,3 +306,23 @@ the arms.
      - 0
      - 4,609 (top)
      - :doc:`release_1_0`
+   * - partition views with ``scan_en`` arcs, top placed anew on them, ``--record`` in the working tree
+     - RTL at freeze
+     - GDS, sign-off of both levels, SIGNOFF PASS
+     - 32.3 (partition), 48.8 (top)
+     - 0
+     - 4.6 (partition), 2.4 (top)
+     - not read
+     - 0
+     - 4,617 (top)
+     - :doc:`release_1_0_1`
+   * - release 1.0.1: ``make signoff`` and the hand-off set from a clean checkout of commit c65f5b4
+     - RTL at freeze
+     - GDS, sign-off of both levels, SIGNOFF PASS, 14 of 14 steps
+     - 32.3 (partition), 48.8 (top)
+     - 0
+     - 4.6 (partition), 2.4 (top)
+     - not read
+     - 0
+     - 4,617 (top)
+     - :doc:`release_1_0_1`

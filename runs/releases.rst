@@ -1,0 +1,25 @@
+Releases
+========
+
+A release is named by the commit whose clean checkout gave it. Each row
+names the run record of that checkout's ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+     - Changes
+   * - 1.0
+     - 4f9d393
+     - :doc:`release_1_0`
+     - First release. Both levels and the assembled design are signed off.
+   * - 1.0.1
+     - c65f5b4
+     - :doc:`release_1_0_1`
+     - The hand-off constraints load alone and are checked against
+       sign-off, and the hand-off SPEF is extracted as sign-off extracts
+       it. The partition's views carry ``scan_en`` arcs, and the top is
+       placed anew on them. The integration notes list what the top's
+       models leave out.
