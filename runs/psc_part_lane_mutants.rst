@@ -17,8 +17,8 @@ mutants. Both survivors are in the lane's coordinate stage.
    * - 101, ``psc_lane_coord.sv`` line 273
      - ``fetch_pixel == '0`` stuck at 1 in the vertex load, so the
        vertices are reloaded from the tile's queue entry at every pixel
-     - proved unobservable under the descriptor rule up to the edge stage,
-       still listed
+     - proved equal to the lane on every output under the descriptor rule
+       (section Mutant 101 on every output)
 
 Mutant 96
 ---------
@@ -98,6 +98,112 @@ induction unfinished, and PDR (abc pdr) on the miter as committed ran 40
 minutes to frame 64 without a result. The target fails and is not
 run by the continuous integration; it stays open in ``signoff/pending``
 with mutant 101.
+
+Mutant 101 on every output
+--------------------------
+
+The output miter of commit 28d5c37 already asserted the vertex property with
+its helper lemmas, the vertex registers while the place stage is valid and
+every other register of both lanes, so it lacked no invariant. What stopped
+it is the solver work in each step: two copies of the carry-save trees must
+give equal sums from registers that the hypothesis makes equal. z3 with the
+steps unrolled does that at once by putting one register in place of the
+other, but only for an equality that holds in every step between two state
+variables. yices does not, and with the trees from the mix stage on it gave
+no result. In the two-phase model that the clock gates' latches need, every
+register is a multiplexer of sampled copies, so z3 cannot substitute either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output miter
+     - Result
+   * - two-phase, yices, depth 12
+     - base case at step 1 when stopped at 600 s
+   * - two-phase, z3, depth 12
+     - base case at step 11 after 3 min, induction undecided, stopped at 7 min
+   * - two-phase, edge stage only, yices
+     - 1-inductive in 29 s, and undecided at 300 s with the mix stage added
+   * - two-phase, edge stage assumed, z3 unrolled
+     - undecided at 600 s, and at 300 s with z3 falling back to its
+       non-incremental solver after 1 s
+   * - one step a cycle, one proof, z3 unrolled, with that fallback
+     - undecided at 300 s
+   * - one step a cycle, edge stage only, z3 unrolled, with that fallback
+     - undecided at 300 s
+   * - one step a cycle, edge stage on yices, the rest on z3 unrolled
+     - both proved, 25 s and 7 s
+
+The new proof (``tests/formal/lane_outputs.sby`` with the top
+``psc_lane_miter_cycle_formal.v``) takes one step a cycle. Yosys's
+``formalff -declockgate`` turns every clock gate into a clock enable on
+``clk`` that takes the gate's enable in the cycle before the edge, as the
+latch does.
+Every gate enable in the lane comes from the lane's own registers, so the
+model loses nothing, and the script stops if a latch or a register on any
+other clock is left. The proof is then split at the edge stage. Task
+``edge`` (yices) asserts the registers of the first miter and the edge
+stage. Task ``outputs`` (z3, unrolled) takes the edge stage's equality as an
+assumption and asserts every other register of both lanes and every lane
+output. Both read the same model under the same rules, and ``edge`` assumes
+nothing that ``outputs`` proves, so together they show that under the
+descriptor rule the lane and mutant 101 give equal outputs in every cycle
+after reset. Both are 1-inductive, so depth 2 suffices. The widest sum in
+the lane has 31 bits, so the yices fault on 64-bit sums does not apply to
+``edge``, and z3 does not decide that task.
+
+``make prove-lane prove-lane-fails`` on the release 1.0.1 files::
+
+    output_miter proof, task edge ... summary: successful proof by k-induction.
+    output_miter proof, task outputs ... summary: successful proof by k-induction.
+    summary:   reached cover statement ...u_miter.mutant_reload at psc_lane_miter.sv:187.7-187.112 step 5
+    summary:   reached cover statement ...u_miter.reloaded_request at psc_lane_miter.sv:195.7-195.133 step 11
+    summary:   failed assertion psc_lane_miter_cycle_formal.u_miter.outputs_equal at psc_lane_miter.sv:139.7-139.67 step 11
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine, depth
+     - Result
+     - Time
+   * - ``edge``
+     - smtbmc yices, 2
+     - proved
+     - 25 s
+   * - ``outputs``
+     - smtbmc z3 unrolled, 2
+     - proved
+     - 7 s
+   * - ``reach``
+     - smtbmc yices, cover 20
+     - the mutant's extra load at step 5, and a request for a later pixel
+       with a second descriptor held at step 11
+     - 9 s
+   * - ``no_rule`` (``make prove-lane-fails``)
+     - smtbmc yices, 14
+     - ``outputs_equal`` fails at step 11, where the mutant's request has
+       ``coord_x`` 30 and the lane's 62
+     - 9 s
+
+``reach`` runs with the edge stage assumed, as ``outputs`` does, so the
+assumption does not empty that proof. ``no_rule`` leaves out the rule and
+every lemma and asserts only the outputs. Without the rule the vertex
+registers differ at step 6 at the earliest and the outputs five steps later,
+so the task checks steps 11 to 13 only, since z3 was still at step 10 after
+10 minutes. The one-step model agrees with the two-phase one: the vertex
+registers first differ at step 6 against half-step 11, and the extra load
+comes at step 5 against half-step 9. As a check that it still sees the
+later stages, a copy of the mutant with the bias row added instead of
+subtracted in the mix stage fails ``outputs`` at step 1, and one with the
+far vertex as the edge stage's first row fails ``edge`` at step 1.
+
+The four tasks add 50 s to ``make prove-lane prove-lane-fails``, which took
+4 min 56 s in all, and ``make prove-lane-outputs`` runs the first three
+alone in 47 s. The old output task of ``tests/formal/lane_miter.sby`` is
+removed, and the two-phase proofs of the vertex registers stay beside the
+new ones. No proof compares the one-step model with the two-phase one, so
+their match rests on Yosys and on the gate enables above.
 
 Fraction queue bound
 --------------------

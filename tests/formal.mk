@@ -9,6 +9,9 @@ FRACTION_PROOF_FILES := tests/formal/part_fraction.sby tests/formal/psc_part_for
 MITER_PROOF_FILES := tests/formal/lane_miter.sby tests/formal/psc_lane_miter_formal.v tests/formal/psc_lane_miter.sv \
     tests/formal/psc_lane_vertex_rules.sv rtl/psc_pkg.sv rtl/psc_clock_gate.sv rtl/psc_lane_coord.sv \
     tb/models/ICGx1_ASAP7_75t_L.sv
+OUTPUT_PROOF_FILES := tests/formal/lane_outputs.sby tests/formal/psc_lane_miter_cycle_formal.v tests/formal/psc_lane_miter.sv \
+    tests/formal/psc_lane_vertex_rules.sv rtl/psc_pkg.sv rtl/psc_clock_gate.sv rtl/psc_lane_coord.sv \
+    tb/models/ICGx1_ASAP7_75t_L.sv
 LANE_MUTANT_PATCH := tests/cases/mutant_101.patch
 LANE_MUTANT_DIR := $(FORMAL)/lane_mutant_101
 
@@ -38,10 +41,28 @@ endef
 lane_proof = $(call formal_task,lane_vertex.sby,lane,$(1))
 fraction_proof = $(call formal_task,part_fraction.sby,fraction,$(1))
 miter_proof = $(call formal_task,lane_miter.sby,miter,$(1))
+output_proof = $(call formal_task,lane_outputs.sby,output_miter,$(1))
+
+# Mutant 101 against the lane on every output, in two proofs on one model, since no one solver
+# decides both: the edge stage, and then every later stage and the outputs with the edge stage
+# taken from the first. The cover shows a request for a pixel whose vertices the mutant reloaded.
+define output_proofs
+$(call output_proof,edge)
+@[ "$$(cut -d' ' -f1 $(FORMAL)/output_miter_edge/status 2>/dev/null)" = PASS ] || \
+    { echo "mutant 101 edge stage proof failed or did not finish, see $(FORMAL)/output_miter_edge.log"; exit 1; }
+$(call output_proof,outputs)
+@[ "$$(cut -d' ' -f1 $(FORMAL)/output_miter_outputs/status 2>/dev/null)" = PASS ] || \
+    { echo "mutant 101 output miter failed or did not finish, see $(FORMAL)/output_miter_outputs.log"; exit 1; }
+$(call output_proof,reach)
+@[ "$$(cut -d' ' -f1 $(FORMAL)/output_miter_reach/status 2>/dev/null)" = PASS ] && \
+    grep -q "reached cover statement .*reloaded_request" $(FORMAL)/output_miter_reach.log || \
+    { echo "no request takes vertices that mutant 101 reloaded, see $(FORMAL)/output_miter_reach.log"; exit 1; }
+endef
 
 # The status file holds PASS only for a finished proof, so a time-out, an undecided induction or
 # a tool error all fail here.
-prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
+prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(OUTPUT_PROOF_FILES) \
+    $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
 	$(call lane_proof,prove)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_prove/status 2>/dev/null)" = PASS ] || \
 	    { echo "lane proof failed or did not finish, see $(FORMAL)/lane_prove.log"; exit 1; }
@@ -62,12 +83,15 @@ prove-lane: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(L
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/miter_reach/status 2>/dev/null)" = PASS ] && \
 	    grep -q "reached cover statement .*mutant_reload" $(FORMAL)/miter_reach.log || \
 	    { echo "mutant 101 never reloads the vertices under the rules, see $(FORMAL)/miter_reach.log"; exit 1; }
+	$(output_proofs)
 	@echo "lane proof passed"
 
-# Without the descriptor rule, a third descriptor overwrites the vertices of a tile in flight.
+# Without the descriptor rule, a third descriptor overwrites the vertices of a tile in flight,
+# and a request of mutant 101 leaves with other coordinates than the lane's.
 # Without the return-buffer credit rule, the top returns coordinate credits for reads that it
 # could not issue, and the fraction queue fills.
-prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
+prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILES) $(OUTPUT_PROOF_FILES) \
+    $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
 	$(call lane_proof,no_rule)
 	@[ "$$(cut -d' ' -f1 $(FORMAL)/lane_no_rule/status 2>/dev/null)" = FAIL ] || \
 	    { echo "the lane proof did not fail without the descriptor rule, see $(FORMAL)/lane_no_rule.log"; exit 1; }
@@ -83,14 +107,15 @@ prove-lane-fails: $(LANE_PROOF_FILES) $(FRACTION_PROOF_FILES) $(MITER_PROOF_FILE
 	    { echo "the mutant 101 miter did not fail without the descriptor rule, see $(FORMAL)/miter_no_rule.log"; exit 1; }
 	@grep -q "failed assertion .*vertex_equal" $(FORMAL)/miter_no_rule.log || \
 	    { echo "the mutant 101 miter failed without the descriptor rule, but not on the vertex registers"; exit 1; }
+	$(call output_proof,no_rule)
+	@[ "$$(cut -d' ' -f1 $(FORMAL)/output_miter_no_rule/status 2>/dev/null)" = FAIL ] || \
+	    { echo "the mutant 101 output miter did not fail without the descriptor rule, see $(FORMAL)/output_miter_no_rule.log"; exit 1; }
+	@grep -q "failed assertion .*outputs_equal" $(FORMAL)/output_miter_no_rule.log || \
+	    { echo "the mutant 101 output miter failed without the descriptor rule, but not on the outputs"; exit 1; }
 	@echo "the lane proofs reject traffic beyond the descriptor and credit rules, as they must"
 
-# Mutant 101 against the lane on every output. This proof does not finish within its time limit;
-# it is kept as an open item, not run by the continuous integration.
-prove-lane-outputs: $(MITER_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
-	$(call miter_proof,outputs)
-	@[ "$$(cut -d' ' -f1 $(FORMAL)/miter_outputs/status 2>/dev/null)" = PASS ] || \
-	    { echo "mutant 101 output miter failed or did not finish, see $(FORMAL)/miter_outputs.log"; exit 1; }
+prove-lane-outputs: $(OUTPUT_PROOF_FILES) $(LANE_MUTANT_DIR)/rtl/psc_lane_coord.sv
+	$(output_proofs)
 	@echo "mutant 101 output miter passed"
 
 # partition bench on the RTL and on a copy with the lane's bubble collapse removed

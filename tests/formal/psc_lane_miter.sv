@@ -4,8 +4,10 @@
 //
 // With VERTEX_CONE defined, the miter checks the registers that the vertex registers depend on
 // and the vertex registers themselves, and leaves the stages behind them unobserved, so that the
-// solver never compares the two copies of the carry-save trees. Without it, the lane outputs are
-// compared as well.
+// solver never compares the two copies of the carry-save trees. EDGE_STAGE adds the edge stage.
+// With neither, the edge stage is assumed equal, as the EDGE_STAGE proof shows on the same model,
+// and every other register and the lane outputs are compared. The two parts need different
+// solvers, so they are two proofs.
 module psc_lane_miter
   import psc_pkg::*;
 (
@@ -130,12 +132,14 @@ module psc_lane_miter
     end
   end
 
-  always_comb begin
 `ifndef VERTEX_CONE
+`ifndef EDGE_STAGE
+  always_comb begin
     if (reset_seen)
       outputs_equal: assert (reference_outputs == mutant_outputs);
-`endif
   end
+`endif
+`endif
 
   // Every register of the two lanes holds the same value in every step, except that the
   // vertex registers agree only while the place stage is valid. The mutant also loads them in
@@ -153,19 +157,23 @@ module psc_lane_miter
     if (u_reference.place_valid)
       vertex_equal: assert (same_vertex);
     assert (same_valid);
-`ifdef VERTEX_CONE
     assert (`SAME(coord_valid) && `SAME(coord_credit_q) && `SAME(credits));
     assert (`SAME(fraction_count));
+`ifndef VERTEX_CONE
+`ifdef EDGE_STAGE
+    edge_equal: assert (same_edge);
 `else
-    assert (same_edge);
+    // proved by the EDGE_STAGE proof
+    edge_equal: assume (same_edge);
     assert (same_mix);
     assert (same_low);
     assert (same_source);
     assert (same_coord);
     assert (same_fraction);
 `endif
+`endif
   end
-`else
+`elsif VERTEX_CONE
   // without the rule's lemmas, only the vertex registers are compared while the place stage holds
   always_comb begin
     if (reset_seen && u_reference.place_valid)
@@ -178,6 +186,16 @@ module psc_lane_miter
     if (reset_seen && rst_n)
       mutant_reload: cover (u_mutant.vertex_load && u_mutant.fetch_pixel != '0 && u_reference.pending == 2'd2);
   end
+
+  // a request for a later pixel, which takes the reloaded vertices, leaves with a second descriptor held
+`ifndef VERTEX_CONE
+`ifndef DROP_STATE_LEMMAS
+  always_comb begin
+    if (reset_seen && rst_n)
+      reloaded_request: cover (u_reference.coord_valid && u_reference.u_vertex_rules.requests != '0 && u_reference.pending == 2'd2);
+  end
+`endif
+`endif
 
 `undef SAME
 
