@@ -5,6 +5,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_JOBS:-8}"
+
+# A release run holds both levels to the release bars and to the figures of runs/signoff.csv,
+# which an earlier run with --record wrote; any other run records its figures there.
+verdict="--record"
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  verdict="--release"
+fi
 passed=0
 failed=0
 failed_steps=()
@@ -29,11 +36,11 @@ step() {
 
 # partition to GDS and views, then its sign-off
 step part_build make THREADS="$jobs" part part-equivalence
-step part_signoff signoff run signoff/psc_part.toml -j "$jobs" --record
+step part_signoff signoff run signoff/psc_part.toml -j "$jobs" "$verdict"
 
 # top to GDS on the partition's views, then its sign-off
 step top_build make THREADS="$jobs" top
-step top_signoff signoff run signoff/psc_top.toml -j "$jobs" --record
+step top_signoff signoff run signoff/psc_top.toml -j "$jobs" "$verdict"
 
 # the project's own checks on the final layouts
 step own_checks make THREADS="$jobs" checks
