@@ -1,38 +1,53 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is the content of commit c65f5b4. It corrects the
+Release 1.0.1 is the content of commit 7f5ed4d. It corrects the
 hand-off set of release 1.0 and changes neither the RTL, the floorplan, the
-testbench nor the limits. ``make signoff`` ran from a clean checkout of that
-commit beside the locked files, into an empty build folder, with 8 jobs
-(``SIGNOFF_JOBS=8``). It took 52 minutes.
+testbench nor the limits. ``SIGNOFF_RELEASE=1 make signoff`` ran from a
+clean checkout of that commit beside the locked files, into an empty build
+folder, with 8 jobs (``SIGNOFF_JOBS=8``), and held both levels to the
+sign-off's release bars (``signoff run --release``), which admit no open
+item and compare every figure with ``runs/signoff.csv``. It took 49
+minutes.
+
+Commit c65f5b4, the same design without the output proof of mutant 101,
+was signed off first by ``make signoff`` from a clean checkout with
+``--record``, 14 of 14 steps in 52 minutes. Its figures are those of
+``runs/signoff.csv`` and of the tables below.
 
 Every step passed::
 
-    signoff: part_build: pass (133 s)
-    signoff: part_signoff: pass (603 s)
-    signoff: top_build: pass (249 s)
-    signoff: top_signoff: pass (1520 s)
-    signoff: own_checks: pass (7 s)
-    signoff: scan_shift_final: pass (7 s)
-    signoff: flat_timing: pass (38 s)
-    signoff: targets: pass (2 s)
-    signoff: latency_routed: pass (17 s)
-    signoff: pin_table: pass (4 s)
-    signoff: exceptions: pass (16 s)
-    signoff: cell_accounting: pass (4 s)
-    signoff: lane_proof: pass (256 s)
-    signoff: handoff: pass (248 s)
+    signoff: part_build: pass (129 s)
+    signoff: part_signoff: pass (557 s)
+    signoff: top_build: pass (223 s)
+    signoff: top_signoff: pass (1397 s)
+    signoff: own_checks: pass (6 s)
+    signoff: scan_shift_final: pass (5 s)
+    signoff: flat_timing: pass (29 s)
+    signoff: targets: pass (1 s)
+    signoff: latency_routed: pass (15 s)
+    signoff: pin_table: pass (5 s)
+    signoff: exceptions: pass (15 s)
+    signoff: cell_accounting: pass (3 s)
+    signoff: lane_proof: pass (285 s)
+    signoff: handoff: pass (240 s)
     signoff: 14 passed, 0 failed
 
-    SIGNOFF PASS psc_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS psc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS psc_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compared 24 figures of the partition and 25 of the top with
+``runs/signoff.csv`` and found them equal. At the release bars the
+partition's mutants count without the directed lane bench, so mutants 96
+and 101 survive there, and the control draw is caught 18 of 20, over its
+bar of 14. Coverage of the design's own bench alone is 100% of lines and
+branches in the partition.
 
 The sign-off command was version 1.6d, and ``lock`` compared the project
-with the locked limits and testbench and passed. ``runs/signoff.csv`` came
-out byte for byte as committed, since a run with ``--record`` on the same
-layouts in the working tree had written it. The DEF and SPEF of both levels
-and the hand-off constraints equal those of that run.
+with the locked limits and testbench and passed. The DEF and SPEF of both
+levels and the hand-off constraints equal those of the run of commit
+c65f5b4 and of a run with ``--record`` on the same layouts in the working
+tree, which wrote ``runs/signoff.csv``.
 
 What changed against release 1.0
 --------------------------------
@@ -141,5 +156,6 @@ The project's own checks on the same layouts:
   port delays serves both corners (integration notes, section Hand-off
   views).
 
-Not run: ``signoff run --release``, since mutant 101 stays open
-(``signoff/pending``).
+Mutant 101 of the partition is proved equal to the lane on every output
+under the descriptor rule (:doc:`psc_part_lane_mutants`), so its row left
+``signoff/pending``, which then held no open item.

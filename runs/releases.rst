@@ -16,10 +16,11 @@ names the run record of that checkout's ``make signoff``.
      - :doc:`release_1_0`
      - First release. Both levels and the assembled design are signed off.
    * - 1.0.1
-     - c65f5b4
+     - 7f5ed4d
      - :doc:`release_1_0_1`
      - The hand-off constraints load alone and are checked against
        sign-off, and the hand-off SPEF is extracted as sign-off extracts
        it. The partition's views carry ``scan_en`` arcs, and the top is
        placed anew on them. The integration notes list what the top's
-       models leave out.
+       models leave out. Mutant 101 is proved equal to the lane on every
+       output, and the release bars of the sign-off pass at both levels.

@@ -316,7 +316,17 @@ the arms.
      - 0
      - 4,617 (top)
      - :doc:`release_1_0_1`
-   * - release 1.0.1: ``make signoff`` and the hand-off set from a clean checkout of commit c65f5b4
+   * - ``make signoff`` and the hand-off set from a clean checkout of commit c65f5b4, release 1.0.1 without the output proof of mutant 101
+     - RTL at freeze
+     - GDS, sign-off of both levels, SIGNOFF PASS, 14 of 14 steps
+     - 32.3 (partition), 48.8 (top)
+     - 0
+     - 4.6 (partition), 2.4 (top)
+     - not read
+     - 0
+     - 4,617 (top)
+     - :doc:`release_1_0_1`
+   * - release 1.0.1: ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of commit 7f5ed4d, the release bars at both levels
      - RTL at freeze
      - GDS, sign-off of both levels, SIGNOFF PASS, 14 of 14 steps
      - 32.3 (partition), 48.8 (top)
