@@ -4,7 +4,10 @@ Design review
 The plan was read against the requirements by readers who had no part in
 writing it, who worked concrete cases through it and recomputed its budgets.
 A second read of the plan added cases C1 to C4, and a read of the port
-budgets and the ungated port registers added D1 and D2. Each row gives the
+budgets and the ungated port registers added D1 and D2. The clock gating of
+the port capture registers and the SRAMs in release 1.1 was read the same
+way, from the requirements and the changed sections of the specification,
+and added E1 to E6. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -196,8 +199,70 @@ and the test or run that covers it. Bench runs are named by their
        partition are clocked without a gate, 2.1 mW more on the workload.
        No consumer uses a value taken while its valid bit is low.
      - low
-     - None. A gate's enable would have to settle ahead of the gate's own
-       clock, and no input budget leaves time for that; the stage behind
-       each of these registers is gated by the valid bit taken with them.
+     - In release 1.0, none, since with 150 ps inside the partition a
+       gate's enable could not settle ahead of the gate's own clock. With
+       the 250 ps that inputs keep since then, release 1.1 gates these
+       registers by the qualifiers from the pins (specification, section
+       Clock gating), 12 gates in each partition.
      - bench, all runs; partition sign-off ``power`` 31.2 mW and ``ir``
        (:doc:`../runs/psc_part_second_pass`)
+   * - E1
+     - The specification barred hold cells from every enable path, but the
+       release layout has one ahead of the port buffer of ``bank_read[3]``,
+       which costs that enable about 21 ps of setup against
+       ``bank_read[0]``, and the rule removed the only fix left should an
+       enable miss hold.
+     - medium
+     - Hold cells of an input stand on the register's branch after the
+       enable tap. The enables keep their own hold against the gate's early
+       clock without cells.
+     - partition sign-off ``slack`` on the gated layout, enable paths
+       listed in the release 1.1 run record
+   * - E2
+     - The low fill enable's +14.4 ps rested on a substitute gate clocked
+       at 88.1 ps at SS. A 136-register gate clocked at 76 to 81 ps, as the
+       partition's larger gates are, leaves 2 to 7 ps, and one level deeper
+       it fails.
+     - medium
+     - The specification states the depth that the enable needs and reads
+       the path again on the gated layout, where the sign-off's setup check
+       at SS covers it.
+     - partition sign-off ``slack`` at SS on the gated layout (release 1.1
+       run record)
+   * - E3
+     - The hold estimate at the bank inputs moved only the SRAM clock,
+       though the read address registers now take their clock through
+       gates of their own, and it did not say whether the 8 ps of hold
+       uncertainty was counted.
+     - low
+     - The specification says that its figures count the uncertainty and
+       leave out the address registers' gates, and refers to the gated
+       layout's measured figures.
+     - partition sign-off ``slack`` at FF on the gated layout
+   * - E4
+     - In ``shift`` the test enable opens every SRAM gate, so the SRAMs are
+       clocked in every shift cycle with whatever the scan flops present,
+       against "exactly the cycles in which it reads or writes".
+     - low
+     - The specification qualifies the rule to ``func`` and states what the
+       SRAMs see in ``shift``. No chain passes through an SRAM.
+     - scan shift of every chain on the final netlists
+       (``make scan-shift-part scan-shift-top SCAN_STAGE=final``)
+   * - E5
+     - The interface said that a qualified input changes nothing in the
+       partition when its qualifier is 0, but the tag registers load every
+       cycle, so a tag output can change while its valid bit is 0.
+     - low
+     - The interface says that such an input has no effect on function, nor
+       on an output in a cycle in which that output's valid bit is 1.
+     - bench, all runs, which checks outputs only while they are valid
+   * - E6
+     - Slips: the power without the SRAM part was counted with items that
+       the figures beside it leave out (29.4 and 159.4 mW, not 29.5 and
+       159.7), the mesh enable slack is 219.7 ps, one gate leads its
+       registers by 35.7 ps, the reason given against a second capture
+       stage was the read latency rather than the fixed cycle timing at the
+       ports, and the mesh SRAMs' address multiplexer was not described.
+     - low
+     - Corrected in the specification.
+     - not applicable

@@ -470,6 +470,37 @@ lane *p* by the tile descriptor that it sends.
      - 1
      - one credit returned; 12 after reset
 
+Qualified inputs
+~~~~~~~~~~~~~~~~
+
+A data input of a partition counts only in a cycle in which its qualifier
+is 1. In any other cycle its value is free. It has no effect on the
+partition's function, nor on any output in a cycle in which that output's
+own valid bit is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Count in a cycle with
+   * - ``fill_data`` bits 127:0, ``fill_addr``
+     - ``fill_push[0]`` or ``fill_push[2]``
+   * - ``fill_data`` bits 255:128, ``fill_addr``
+     - ``fill_push[1]`` or ``fill_push[3]``
+   * - ``bank_addr`` bits 8 *b* + 7 to 8 *b*
+     - ``bank_read[b]``
+   * - ``bank_lane_sel`` bits 4 *l* + 3 to 4 *l*, ``bank_lane_dup[l]``,
+       ``bank_lane_tag[l]``
+     - ``bank_lane_valid[l]``
+   * - ``texel_in``, ``texel_in_tag``
+     - ``texel_in_valid``
+   * - ``tile_out_x``, ``tile_out_y``, ``tile_win_x``, ``tile_win_y``,
+       ``tile_lim_x0`` to ``tile_lim_y1``, ``tile_vertex``
+     - ``tile_valid``
+
+The qualifiers themselves, ``bank_write``, ``coord_credit``,
+``pixel_credit``, ``rst_n`` and the scan ports count in every cycle.
+
 Descriptors and coordinate requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

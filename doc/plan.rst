@@ -61,17 +61,16 @@ synchronizer (``psc_reset_sync``) at the top. Its output resets the top's
 timed input, where it is registered once more before it fans out. Datapath
 registers that are qualified by a valid bit have no reset.
 
-Every clock gate is a ``psc_clock_gate`` whose enable includes the
-synchronized reset, so that gated registers reset, and whose test enable is
-``scan_en``, so that every gated register shifts. Clock gates, reset
-synchronizers, two-stage synchronizers (``psc_sync``) and both SRAM types
-(``psc_sram_256x128``, ``psc_sram_256x32``) are instantiated only through
-these wrappers. A register that takes a partition's input pins is never
-behind a clock gate: a gate's enable must settle ahead of the gate's own
-clock, which leads the registers' clock, and the pins' budget leaves no time
-for that. Those registers load every cycle, and the stage after them is
-gated by the valid bit that they took. Scan chains never mix ``clk`` and ``pclk`` registers, so no
-lockup latch is needed.
+Every clock gate is a ``psc_clock_gate`` whose test enable is ``scan_en``,
+so that every gated register shifts. A gate whose registers reset has the
+synchronized reset in its enable, so that they reset while the rest of the
+enable is low. The gates of data registers, which have no reset, do not.
+Clock gates, reset synchronizers, two-stage synchronizers (``psc_sync``) and
+both SRAM types (``psc_sram_256x128``, ``psc_sram_256x32``) are instantiated
+only through these wrappers. Data registers and SRAMs are clocked through
+gates, the registers that take a partition's input pins included, as
+`Clock gating`_ sets out. Scan chains never mix ``clk`` and ``pclk``
+registers, so no lockup latch is needed.
 
 Frame
 -----
@@ -526,7 +525,11 @@ files of commit 4175fbd, the same layouts as that commit's sign-off run
 placed counts the routed database after the ECO step, the last before fill,
 whose cells the final layout keeps. Tap and end cells are left out (2,936
 in the partition and 4,236 in the top). Each total equals that of the
-stage's own cell report.
+stage's own cell report. The counts precede the clock gating of
+`Clock gating`_. Synthesis of the gated RTL gives 16,144 cells in a
+partition, with 16 clock gates, 8 flip-flops and two OR gates more, and
+20,304 in the top, with 8 clock gates more. Layout takes out the leaf
+buffers of the SRAM clocks, four in each partition and eight in the top.
 
 A flip-flop or clock gate belongs to the unit whose instance contains it.
 Any other cell from synthesis belongs to the unit whose flip-flops, clock
@@ -653,8 +656,8 @@ Partition
      - reset of the partition
    * - ``u_bank_array``
      - four 256x128 banks, the bank command and lane select registers, the
-       fill register (268 bits), the two-word write buffer of each bank
-       (8 x 136 bits)
+       fill register in two halves with a copy of the beat address each
+       (272 bits), the two-word write buffer of each bank (8 x 136 bits)
      - stages 2 and 3 of the read pipeline, and fill writes with no ready
        signal across the partition edge (`Window buffer`_)
    * - ``u_extract``
@@ -920,6 +923,12 @@ layers of one direction at once. The partition's width is a multiple of
 0.432 um (site, M3 and M5 pitches) and its height a multiple of 8.64 um
 (row, M4 and M6 pitches).
 
+The pin assignment of both levels is that of release 1.0 and no longer
+follows the netlist. The pin stage of each level places every pin at the
+layer and centre that the committed pin table gives it, in the shape that
+the pin placer gave that layer, and stops on a pin that the table lacks or
+puts on another edge than its pattern.
+
 .. list-table::
    :header-rows: 1
 
@@ -984,7 +993,9 @@ An input needs the larger share because its register's clock can lie up to
 30 ps from the mean at the slow corner and the input carries its port
 buffer and hold cells. With 150 ps on both sides, OCV derates left some
 inputs a window between hold at the fast corner and setup at the slow one
-narrower than one hold buffer.
+narrower than one hold buffer. The same share carries the enable of the
+gate that clocks the input's register, which must settle one setup time
+ahead of that gate's own clock (`Clock gating`_).
 
 The partition's constraints hold the 27 ps of setup uncertainty inside its
 own share, so an output reaches its pin at most 123 ps after the mean and
@@ -1009,6 +1020,332 @@ and skid state. The crossings between ``clk`` and ``pclk`` and the two reset
 pins are bounded to one period of the receiving clock by maximum delays,
 with their hold checks removed, since each ends at a synchronizer.
 
+Clock gating
+------------
+
+A data register is clocked only in the cycles in which it takes a value
+that is used, and an SRAM only in the cycles in which it reads or writes.
+Registers of control state that changes in most cycles stay on the ungated
+tree: valid bits, tags, credits, ring pointers, counters, the bank command
+registers and the registered reset, 190 flip-flops in each partition.
+
+Port capture registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that take a partition's data inputs are gated by the
+qualifier that comes on the pins in the same cycle, taken behind its port
+buffer. The qualifiers' own registers still load every cycle, so the stage
+after a gated register knows, as before, whether it was loaded. Which input
+bits each qualifier covers is given in :doc:`interface` (Qualified inputs).
+
+.. list-table:: Gates of the port capture registers, in each partition
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Enabled cycles, ``workload``
+   * - ``u_bank_array.u_gate_fill_low``
+     - ``fill_data`` bits 127:0 and a copy of ``fill_addr``
+     - 136
+     - ``fill_push[0] | fill_push[2]``
+     - 17.4%
+   * - ``u_bank_array.u_gate_fill_high``
+     - ``fill_data`` bits 255:128 and a copy of ``fill_addr``
+     - 136
+     - ``fill_push[1] | fill_push[3]``
+     - 17.4%
+   * - ``u_bank_array.per_bank[b].u_gate_address``
+     - read address of bank *b*
+     - 8 each
+     - ``bank_read[b]``
+     - 19.1% to 22.6%
+   * - ``u_bank_array.per_lane[l].u_gate_select``
+     - first texel position and duplicate flag of lane *l*
+     - 5 each
+     - ``bank_lane_valid[l]``
+     - 38.5% to 38.6%
+   * - ``u_return_buffer.u_gate_lane_input``
+     - texels of the lane input register
+     - 120
+     - ``texel_in_valid``
+     - 77.1%
+   * - ``u_lane_coord.u_gate_input``
+     - tile input register, the descriptor without ``tile_valid``
+     - 200
+     - ``tile_valid``
+     - 0.3%
+
+Each half of the fill register holds its own copy of the beat address, so
+that no enable needs more than one two-input gate. Even banks take the low
+half and odd banks the high half, each with the copy of its own half. The
+shares of enabled cycles are those of the 21,263 cycles of the ``workload``
+run of ``u_part0``, which the power figures use.
+
+Enable timing
+~~~~~~~~~~~~~
+
+An enable from a pin arrives 638.9 ps after the mean register arrival, like
+every input, and must reach the gate's enable pin one setup time (41 to
+49 ps at SS) and the 27 ps of setup uncertainty ahead of the gate's own
+clock edge. That clock leads the registers behind the gate by the gate and
+the buffers under it, by 35 to 85 ps at SS, and by more for a larger group.
+The enable path is the port buffer, at most one two-input gate and the wire
+to the gate, which stands beside its registers at the pins. Where an input
+needs hold cells, they stand on the register's branch after the enable tap,
+so that the enable keeps its setup. The enable's own hold check is against
+the gate's early clock, which it meets without one.
+
+The figures below come from timing sessions on the release 1.0 layout of
+the partition with its extracted parasitics. Each enable was connected in
+place of the enable of an existing gate of about the same size, which takes
+its clock at the same depth of the tree. The mean register arrival is
+159.3 ps at SS. The input delay counts from the late arrival of the register
+nearest the mean, 173.6 ps, so an input reaches its pin at 812.5 ps.
+
+.. list-table:: Enable paths from the pins in ``func``
+   :header-rows: 1
+
+   * - Enable and size of the gate's group
+     - Gate clock, SS early (ps)
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - ``texel_in_valid``, 120 registers
+     - 80.8
+     - +66.9
+     - +42.9
+   * - ``tile_valid``, 190 registers
+     - 77.8
+     - +62.1
+     - +48.7
+   * - ``bank_read[0]``, 8 registers
+     - 115.8
+     - +93.5
+     - +20.2
+   * - ``bank_read[3]``, a hold cell ahead of its port buffer
+     - 116.1
+     - +72.1
+     - +32.1
+   * - ``bank_lane_valid[3]``, 8 registers
+     - 116.3
+     - +95.9
+     - +18.5
+   * - ``bank_lane_valid[0]``, 14 registers
+     - 123.6
+     - +110.1
+     - +13.7
+   * - ``fill_push[0] | fill_push[2]``, OR2, 136 registers, 11 ps of wire
+     - 88.1
+     - +14.4
+     - +69.3
+   * - ``fill_push[1] | fill_push[3]``, OR2, 136 registers
+     - 81.8
+     - +48.1
+     - +53.2
+   * - not used: OR4 of all four pushes, 211 registers
+     - 76.1
+     - -12.3 (OR4x1, LVT), +3.2 (OR4x2, SLVT)
+     - +71.2
+   * - not used: OR4 of all four lane valid bits, 32 registers
+     - 106.3
+     - +0.9
+     - +50.6
+
+Every enable that is used closes with at least 14 ps at SS and 13 ps of
+hold at FF. The hold cell ahead of the port buffer of ``bank_read[3]`` costs
+that enable about 21 ps of setup against ``bank_read[0]``. An enable through
+an OR2 needs its gate clocked no earlier than about 74 ps at SS, a depth that
+the constraints do not set. A 136-register gate clocked at 76 to 81 ps, as
+the partition's larger gates are, would leave the low fill enable only 2 to
+7 ps, so this path is read again on the gated layout, where the sign-off's
+setup check at SS covers it. The fill register is therefore split into two gates of
+136 registers, since one gate of 272 would sit deeper in the tree than the
+partition's largest gates today, which take their clock at 76 to 78 ps. The
+lane selects have a gate for each lane, because an OR4 leaves no margin. In
+``shift`` the inputs keep the same 250 ps, so the enables keep the same
+slack. With 150 ps for the inputs, as at the partition's first sign-off,
+which missed by 67.4 ps, each of these paths would lose 100 ps, and all of
+them but one would fail.
+
+A second capture stage, gated by the registered qualifier, would have no
+timing problem, but it adds a cycle at the ports, whose cycle timing is
+fixed by :doc:`interface`: to the read latency of every bank, to the fill
+words, which the coalescer's mirror of the write buffers counts on, and to
+the descriptor timing. No pin
+carries its qualifier a cycle early, so a gate enabled ahead of time is not
+possible either. Neither is used, and the latency, the credit loop and the
+rates stay as in release 1.0 (6 cycles, 8 cycles, 4.000 and 3.398 pixels per
+cycle).
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each bank and each mesh SRAM is clocked through a gate of its own, which
+takes the place and position of the leaf buffer beside its clock pin. A
+mesh SRAM's gate is fed through a buffer from the net that fed that leaf
+buffer. A bank's gate is fed through a buffer from the root net of the
+tree, and the register tree hangs from that net behind added root buffers,
+so that the bank takes its clock ahead of the registers that launch its
+inputs (`Hold and setup at the SRAMs`_). The gate's enable is the SRAM's
+chip enable, which stays connected, so in ``func`` the SRAM sees a clock
+edge in exactly the cycles in which it reads or writes. In ``shift``
+``scan_en`` opens every gate, and each SRAM takes whatever its scan flops
+present in every shift cycle, as in release 1.0. Its outputs are then
+unknown in the models, and no chain passes through an SRAM, so shift is
+unaffected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - SRAM
+     - Enable
+     - Enabled cycles, ``workload``
+   * - ``u_bank_array.per_bank[b].u_gate_bank``
+     - ``u_bank_array.u_bank``\ *b*
+     - ``command_read[b] | command_write[b]``
+     - 25.9% to 32.4% over the sixteen banks
+   * - ``u_mesh_store.per_corner[k].u_gate_mesh``
+     - ``u_mesh_store.u_mesh``\ *k*
+     - ``corner_enable[k]``, a blender read or a write of corner *k*
+     - 2.7%
+
+Both enables come from registers a cycle ahead of the edge that they gate,
+the bank's from the stage 2 command registers and the mesh SRAM's from the
+blender's read state and the mesh write register. In release 1.0 the chip
+enables had at least 462.5 ps (banks) and 273.7 ps (mesh SRAMs) of setup
+slack at SS. The gate is clocked 44 to 55 ps ahead of the SRAM pin at SS and
+needs about the same setup as the SRAM. With the bank clocks a further
+35 ps earlier, the enables keep more than 360 ps (banks) and 219 ps (mesh
+SRAMs).
+
+In a cycle without a read or a write an SRAM sees no clock edge, and its
+chip enable and write enable are 0. Its other inputs hold, with these
+exceptions, which no edge samples:
+
+* The address of a bank comes from its read address register, which loads
+  only with ``bank_read``. It changes only in the cycle after a write, when
+  the address multiplexer returns from the write buffer to that register.
+* The write data of a bank is the head of its write buffer. It changes only
+  when a word is pushed into the empty buffer of that bank, or in the cycle
+  after a write of that bank, and never with beats for other banks or other
+  partitions.
+* The write data of the mesh SRAMs comes from the mesh write register,
+  which all eight share and which changes with each of the eight words of a
+  mesh beat. Their address is the blender's read address in a read cycle
+  and the write register's address in any other, so in idle cycles it
+  follows the write register too.
+
+An SRAM's output holds the data of its last access, where the SRAM models
+make it unknown after an edge without chip enable. The fill bus reaches the
+fill register of every partition with every beat, a quarter of them for the
+partition's own banks. In release 1.0 that register loaded on every beat and
+the data inputs of the eight write buffer words behind it followed. It now
+loads only with the partition's own pushes.
+
+Hold and setup at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have the kit's typical Liberty views only, which every corner
+uses: 50 ps of setup and 50 ps of hold on every input pin, at FF and SS
+alike, and 218 ps from clock to output, the delays derated by 10%. In
+release 1.0 each SRAM takes its clock through a BUFx6f leaf buffer beside its
+pin, fed from the nearest ungated net of the tree that drives clock gates.
+At FF the bank clock pins then take their clock at 84.6 to 86.9 ps early and
+97.8 to 100.5 ps late, against a mean register arrival of 103.6 ps. The
+registers that launch the bank inputs take theirs at 100.1 ps (read
+addresses) to 106.7 ps (write buffer words) on average.
+
+The gate that replaces the buffer is ICGx5_ASAP7_75t_SL, the strongest
+clock gate that the flow may use. Against the buffer, with the same input
+net and the same 25 fF clock pin, it adds these delays to the SRAM clock:
+
+.. list-table:: SRAM clock delay added by the gate, early and late (ps)
+   :header-rows: 1
+
+   * - Gate in place of the leaf buffer
+     - Banks, FF
+     - Banks, SS
+     - Mesh SRAMs, FF
+     - Mesh SRAMs, SS
+   * - ICGx5
+     - 3.9 to 6.3, 4.6 to 7.5
+     - 7.2 to 9.8, 8.3 to 11.1
+     - 2.7 to 6.9, 3.2 to 7.8
+     - 5.5 to 10.5, 6.6 to 11.9
+   * - ICGx3
+     - 6.6 to 8.6, 7.4 to 9.8
+     - 15.2 to 17.3, 16.8 to 19.0
+     - 5.5 to 8.8, 6.2 to 9.7
+     - 13.6 to 17.7, 15.0 to 19.4
+
+A gate left behind the leaf buffer, where the tree builder would put it,
+adds 16 to 19 ps at FF and takes the banks' hold to -8.0 ps. The clock tree
+stage therefore places the SRAM gates itself, as it places the leaf buffers
+in release 1.0, beside the SRAM's clock pin.
+
+On the leaf buffer's own net, the ICGx5 would leave the banks' hold at FF
+positive but below the flow's hold margin of 8 ps on the pins that had less
+than about 15.5 ps. In release 1.0, 89 of the 552 bank input pins have less
+than 15 ps at FF, 400 less than 20 ps and none less than 10 ps, so the
+repair would add one hold buffer (about 11 ps at FF) to some 90 to 150 of
+them. A tap higher in the tree does not bring the bank clock earlier in the
+layout, because the bank's clock pin lies at its north end, 110 to 170 um
+from the root, and the wire there takes what the earlier tap saves
+(:doc:`../runs/hold_cells_bank_clock`). The clock tree stage therefore
+feeds each bank's gate from the root net and hangs the register tree from
+that net behind root buffers that it adds one at a time, at most three,
+until every bank input keeps the hold margin on estimated wires. Two were
+added, which moves every register's clock by the same amount, about 32 ps
+at SS, and keeps the skew between registers and the shape of the
+partition's timing view. Setup into the banks gives up what the bank's
+earlier clock gains, and the read path from the banks to the extraction
+register gains it. The mesh SRAMs
+keep more than the hold margin with their gates on the leaf buffers' nets,
+where their setup gains what their read paths lose.
+
+.. list-table:: SRAM timing with the ICGx5 gate, from release 1.0 (ps)
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Gated
+   * - hold into the banks, FF (``addr_in`` of bank 3 from a write buffer
+       word)
+     - +10.9
+     - about +28
+   * - hold into the banks, SS
+     - +68.0
+     - about +92
+   * - setup into the banks, SS
+     - +323.0
+     - about +296
+   * - bank read to the extraction register, setup, SS
+     - +385.8
+     - about +411
+   * - hold into the mesh SRAMs, FF (``wd_in`` of mesh SRAM 7)
+     - +23.7
+     - about +17
+   * - hold into the mesh SRAMs, SS
+     - +87.7
+     - about +77
+   * - mesh SRAM read to the blender, setup, SS
+     - +443.3
+     - about +437
+
+The slacks above, like every figure of this section, count the 8 ps of
+hold uncertainty and the 27 ps of setup uncertainty. They leave out that
+the read address registers now take their clock through gates of their own
+(``u_gate_address``), which moves their arrival by the gate's delay. The
+gated layout's run record gives the measured figures.
+
+A timing session on the release 1.0 layout with an ICGx5 in front of each
+bank, clocked from the net one level above the leaf buffers with its new
+wires unextracted, gives every bank input at least +22.6 ps of hold at FF
+and +86.7 ps at SS. At SS, setup into the banks keeps +296.1 ps and the
+read path keeps +412.5 ps.
+
 Power grid and static drop
 --------------------------
 
@@ -1024,6 +1361,106 @@ straps over each partition are symmetric about its vertical center line, so
 the crossings fall at the same partition coordinates in all four
 placements. Macro power is 2.0 mW per 256x128 bank and 0.6 mW per mesh
 SRAM at full activity, an estimate, because the SRAM models are abstract.
+The sign-off adds these figures to the power of its workload run whatever
+the SRAMs' activity (`Workload power`_).
+
+Workload power
+--------------
+
+Power on the ``workload`` run at TT is at most 27.0 mW for a partition and
+135 mW for the assembled design. Release 1.0 drew 31.2 mW and 166.7 mW. The
+sign-off counts each partition with its own run, and it adds the macro power
+of the limits to every SRAM whatever its activity, 2.0 mW for a bank and
+0.6 mW for a mesh SRAM. These 8.0 mW of each partition and 36.8 mW of the
+assembled figure do not change with gating.
+
+The figures below are an estimate made on the release 1.0 layouts,
+parasitics and workload activity, changing only what gating changes. The
+clock pin of a gated register or SRAM toggles in its enabled cycles only,
+the output of a gated register changes at most once per load with even
+odds, and the logic and register inputs behind it follow its output. The
+shares of enabled cycles are those of the sign-off's own run of
+``u_part0``, which the RTL bench reproduces: 6,111, 6,725, 6,459 and 5,836
+access cycles of its banks and 576 of each mesh SRAM, in 21,263 cycles. The
+banks of the other partitions are accessed in 0.94 to 1.02 times as many
+cycles, which moves a partition's figure by at most 0.2 mW.
+
+.. list-table:: Partition on the workload at TT (mW), an estimate
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Gated
+   * - clock energy of the bank models, 4 x 3.026 mW, then in 28.7%, 31.6%,
+       30.4% and 27.4% of the cycles
+     - 12.11
+     - 3.58
+   * - leaf buffers of the bank clocks, then the bank gates
+     - 0.08
+     - 0.02
+   * - the 636 port capture registers
+     - 1.40
+     - 0.54
+   * - leaf clock nets of those registers
+     - 0.31
+     - 0.08
+   * - all other cells and the rest of the bank models, less 0.72 mW in the
+       logic and register inputs behind the gated registers, with 0.06 mW of
+       added gates, flip-flops and OR gates
+     - 9.35
+     - 8.70
+   * - cells and SRAMs by their Liberty views
+     - 23.25
+     - 12.91
+   * - macro power of the limits, 4 x 2.0 mW
+     - 8.00
+     - 8.00
+   * - partition
+     - 31.25
+     - 20.91
+
+.. list-table:: Assembled design on the workload at TT (mW), an estimate
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Gated
+   * - clock energy of the mesh SRAM models, 8 x 3.026 mW, then in 2.7% of
+       the cycles
+     - 24.21
+     - 0.66
+   * - leaf buffers of the mesh SRAM clocks, then the mesh SRAM gates
+     - 0.15
+     - 0.05
+   * - cells and SRAMs of the top by their Liberty views
+     - 36.91
+     - 13.25
+   * - macro power of the limits, 8 x 0.6 mW
+     - 4.80
+     - 4.80
+   * - four partitions
+     - 124.99
+     - 83.64
+   * - assembled design
+     - 166.70
+     - 101.69
+
+Both figures meet their limits, a partition by 6.1 mW and the assembled
+design by 33.3 mW. The items are rounded, and the totals are those of the
+unrounded sums.
+
+The saving rests on the SRAM models. Their Liberty views charge 1.345 pJ on
+each edge of the clock whatever ``ce_in`` is, 3.03 mW for a macro at
+1.125 GHz, which is 12.1 mW of a partition's 23.25 mW of cells and SRAMs and
+24.2 mW of the top's 36.91 mW. Gating removes that charge in the cycles
+without an access, and it makes 8.5 mW of the 10.3 mW saved in a partition
+and 23.6 mW of the 23.7 mW saved in the top. A real SRAM draws little in a
+cycle without chip enable, so on silicon the saving would be smaller.
+Without the SRAM part, counted as the 8.5 mW and 23.6 mW above, a
+partition would draw 29.4 mW and the assembled design 159.4 mW, both over
+their limits. The estimate leaves out the clock
+buffers above the leaf level of the new gates, the SRAM outputs that now
+hold between reads.
 
 RTL freeze
 ----------
@@ -1048,4 +1485,7 @@ The RTL is frozen at commit 8b0b2b7, with the outline of each level fixed:
 
 Both levels were signed off on this RTL and outline. A later change to the
 RTL needs a reason from a report, a review or a failing test, and keeps the
-outline.
+outline. The clock gating of `Clock gating`_ is such a change, for item D2
+of :doc:`design_review` and the power limits of `Workload power`_. It keeps
+the outline, the ports, the pin assignment and the cycle timing at every
+port.

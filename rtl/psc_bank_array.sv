@@ -36,16 +36,22 @@ module psc_bank_array
   logic [BANK_ADDR_BITS-1:0]        sram_address [BANKS];
   logic [BANK_WORD_BITS-1:0]        sram_wdata [BANKS];
 
+  logic [BANKS-1:0]                 bank_clk;
+
   logic [LANES-1:0]                 select_valid;
   logic [LANES-1:0]                 select_tag;
-  logic [LANES*4-1:0]               select_position;
-  logic [LANES-1:0]                 select_duplicate;
   logic                             lane_load;
   logic                             lane_clk;
 
   logic [BANKS-1:0]                 fill_push_q;
-  logic [AXI_DATA_BITS-1:0]         fill_data_q;
-  logic [BANK_ADDR_BITS-1:0]        fill_address_q;
+  logic                             fill_low_load;
+  logic                             fill_high_load;
+  logic                             fill_low_clk;
+  logic                             fill_high_clk;
+  logic [BANK_WORD_BITS-1:0]        fill_low_q;
+  logic [BANK_WORD_BITS-1:0]        fill_high_q;
+  logic [BANK_ADDR_BITS-1:0]        fill_address_low_q;
+  logic [BANK_ADDR_BITS-1:0]        fill_address_high_q;
 
   // bank command register
   always_ff @(posedge clk) begin
@@ -58,8 +64,7 @@ module psc_bank_array
     end
   end
 
-  // lane select register; it takes the pins every cycle, since a clock gate would need its
-  // enable from the pins ahead of the register's own clock
+  // lane select register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= '0;
@@ -68,11 +73,6 @@ module psc_bank_array
       select_valid <= bank_lane_valid;
       select_tag <= bank_lane_tag;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    select_position <= bank_lane_sel;
-    select_duplicate <= bank_lane_dup;
   end
 
   // lane selects carried to the extraction stage
@@ -96,19 +96,33 @@ module psc_bank_array
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : per_lane
-    logic [3:0] position;
+    logic       select_clk;
+    logic [3:0] position_q;
+    logic       duplicate_q;
     logic [3:0] next_position;
 
-    assign position = select_position[4*lane +: 4];
-    assign next_position = select_duplicate[lane] ? position : position + 4'd1;
+    // first texel and duplicate flag
+    psc_clock_gate u_gate_select (
+      .clk         (clk),
+      .enable      (bank_lane_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      position_q <= bank_lane_sel[4*lane +: 4];
+      duplicate_q <= bank_lane_dup[lane];
+    end
+
+    assign next_position = duplicate_q ? position_q : position_q + 4'd1;
 
     always_ff @(posedge lane_clk) begin
-      lane_first[4*lane +: 4] <= position;
+      lane_first[4*lane +: 4] <= position_q;
       lane_second[4*lane +: 4] <= next_position;
     end
   end
 
-  // fill register; it takes the pins every cycle, and fill_push_q says which banks push
+  // fill register, fill_push_q says which banks push
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_push_q <= '0;
@@ -117,13 +131,38 @@ module psc_bank_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    fill_data_q <= fill_data;
-    fill_address_q <= fill_addr;
+  // Each half of the beat keeps its own copy of the address, so that each half's enable is a
+  // single OR of two pins, which is all that the pins' budget leaves time for.
+  assign fill_low_load = fill_push[0] | fill_push[2];
+  assign fill_high_load = fill_push[1] | fill_push[3];
+
+  psc_clock_gate u_gate_fill_low (
+    .clk         (clk),
+    .enable      (fill_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_low_clk)
+  );
+
+  always_ff @(posedge fill_low_clk) begin
+    fill_low_q <= fill_data[BANK_WORD_BITS-1:0];
+    fill_address_low_q <= fill_addr;
+  end
+
+  psc_clock_gate u_gate_fill_high (
+    .clk         (clk),
+    .enable      (fill_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_high_clk)
+  );
+
+  always_ff @(posedge fill_high_clk) begin
+    fill_high_q <= fill_data[AXI_DATA_BITS-1:BANK_WORD_BITS];
+    fill_address_high_q <= fill_addr;
   end
 
   // write buffers and bank ports
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
+    logic                       address_clk;
     logic [BANK_ADDR_BITS-1:0]  address;
     logic [ENTRY_BITS-1:0]      buffer [2];
     logic                       write_index;
@@ -131,13 +170,24 @@ module psc_bank_array
     logic [ENTRY_BITS-1:0]      head;
     logic [ENTRY_BITS-1:0]      fill_entry;
 
-    // read address, taken from the pins every cycle and used only with command_read
-    always_ff @(posedge clk) begin
+    // read address
+    psc_clock_gate u_gate_address (
+      .clk         (clk),
+      .enable      (bank_read[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       address <= bank_addr[BANK_ADDR_BITS*bank +: BANK_ADDR_BITS];
     end
 
     // two-word write buffer, even banks take the low half of the beat
-    assign fill_entry = {fill_address_q, fill_data_q[BANK_WORD_BITS*(bank % 2) +: BANK_WORD_BITS]};
+    if (bank % 2 == 0) begin : low_half
+      assign fill_entry = {fill_address_low_q, fill_low_q};
+    end else begin : high_half
+      assign fill_entry = {fill_address_high_q, fill_high_q};
+    end
 
     for (genvar entry = 0; entry < 2; entry++) begin : per_entry
       logic                   entry_load;
@@ -176,11 +226,19 @@ module psc_bank_array
     assign sram_enable[bank] = command_read[bank] | command_write[bank];
     assign sram_address[bank] = command_write[bank] ? head[BANK_WORD_BITS +: BANK_ADDR_BITS] : address;
     assign sram_wdata[bank] = head[BANK_WORD_BITS-1:0];
+
+    // bank clock, gated by the chip enable
+    psc_clock_gate u_gate_bank (
+      .clk         (clk),
+      .enable      (sram_enable[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[bank])
+    );
   end
 
   // banks
   psc_sram_256x128 u_bank0 (
-    .clk    (clk),
+    .clk    (bank_clk[0]),
     .enable (sram_enable[0]),
     .write  (command_write[0]),
     .addr   (sram_address[0]),
@@ -189,7 +247,7 @@ module psc_bank_array
   );
 
   psc_sram_256x128 u_bank1 (
-    .clk    (clk),
+    .clk    (bank_clk[1]),
     .enable (sram_enable[1]),
     .write  (command_write[1]),
     .addr   (sram_address[1]),
@@ -198,7 +256,7 @@ module psc_bank_array
   );
 
   psc_sram_256x128 u_bank2 (
-    .clk    (clk),
+    .clk    (bank_clk[2]),
     .enable (sram_enable[2]),
     .write  (command_write[2]),
     .addr   (sram_address[2]),
@@ -207,7 +265,7 @@ module psc_bank_array
   );
 
   psc_sram_256x128 u_bank3 (
-    .clk    (clk),
+    .clk    (bank_clk[3]),
     .enable (sram_enable[3]),
     .write  (command_write[3]),
     .addr   (sram_address[3]),

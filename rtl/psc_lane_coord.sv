@@ -68,6 +68,7 @@ module psc_lane_coord
   } tile_t;
 
   logic                                 input_valid;
+  logic                                 input_clk;
   logic [IMAGE_BITS-1:0]                input_out_x;
   logic [IMAGE_BITS-1:0]                input_out_y;
   logic [IMAGE_BITS-1:0]                input_win_x;
@@ -151,9 +152,15 @@ module psc_lane_coord
   logic                                 edge_flag [2];
   logic                                 coord_clk;
 
-  // tile input register; the descriptor is taken from the pins every cycle and used only
-  // with input_valid, since a clock gate would need its enable from the pins ahead of the clock
-  always_ff @(posedge clk) begin
+  // tile input register
+  psc_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (tile_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_out_x <= tile_out_x;
     input_out_y <= tile_out_y;
     input_win_x <= tile_win_x;

@@ -68,6 +68,7 @@ module psc_mesh_store
   logic                     write_clk;
   logic [CORNERS-1:0]       corner_write;
   logic [CORNERS-1:0]       corner_enable;
+  logic [CORNERS-1:0]       mesh_clk;
   logic [7:0]               sram_addr;
 
   // row length, eight vertices a beat up to column ((tiles_x - 1) >> 1) + 1, which is (tiles_x + 1) >> 1
@@ -212,8 +213,18 @@ module psc_mesh_store
 
   assign sram_addr = read_enable ? read_addr : write_addr;
 
+  // sram clocks, gated by the chip enables
+  for (genvar k = 0; k < CORNERS; k++) begin : per_corner
+    psc_clock_gate u_gate_mesh (
+      .clk         (clk),
+      .enable      (corner_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (mesh_clk[k])
+    );
+  end
+
   psc_sram_256x32 u_mesh0 (
-    .clk    (clk),
+    .clk    (mesh_clk[0]),
     .enable (corner_enable[0]),
     .write  (corner_write[0]),
     .addr   (sram_addr),
@@ -222,7 +233,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh1 (
-    .clk    (clk),
+    .clk    (mesh_clk[1]),
     .enable (corner_enable[1]),
     .write  (corner_write[1]),
     .addr   (sram_addr),
@@ -231,7 +242,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh2 (
-    .clk    (clk),
+    .clk    (mesh_clk[2]),
     .enable (corner_enable[2]),
     .write  (corner_write[2]),
     .addr   (sram_addr),
@@ -240,7 +251,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh3 (
-    .clk    (clk),
+    .clk    (mesh_clk[3]),
     .enable (corner_enable[3]),
     .write  (corner_write[3]),
     .addr   (sram_addr),
@@ -249,7 +260,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh4 (
-    .clk    (clk),
+    .clk    (mesh_clk[4]),
     .enable (corner_enable[4]),
     .write  (corner_write[4]),
     .addr   (sram_addr),
@@ -258,7 +269,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh5 (
-    .clk    (clk),
+    .clk    (mesh_clk[5]),
     .enable (corner_enable[5]),
     .write  (corner_write[5]),
     .addr   (sram_addr),
@@ -267,7 +278,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh6 (
-    .clk    (clk),
+    .clk    (mesh_clk[6]),
     .enable (corner_enable[6]),
     .write  (corner_write[6]),
     .addr   (sram_addr),
@@ -276,7 +287,7 @@ module psc_mesh_store
   );
 
   psc_sram_256x32 u_mesh7 (
-    .clk    (clk),
+    .clk    (mesh_clk[7]),
     .enable (corner_enable[7]),
     .write  (corner_write[7]),
     .addr   (sram_addr),

@@ -31,6 +31,7 @@ module psc_return_buffer
 
   logic                   lane_valid;
   logic                   lane_tag;
+  logic                   lane_input_clk;
   logic [QUAD_BITS-1:0]   lane_texels;
 
   logic [QUAD_BITS-1:0]   buffer [RB_ENTRIES];
@@ -45,9 +46,15 @@ module psc_return_buffer
   logic                   pop;
   logic                   filter_clk;
 
-  // lane input register; the texels are taken from the pins every cycle and used only
-  // with lane_valid, since a clock gate would need its enable from the pins ahead of the clock
-  always_ff @(posedge clk) begin
+  // lane input register
+  psc_clock_gate u_gate_lane_input (
+    .clk         (clk),
+    .enable      (texel_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_input_clk)
+  );
+
+  always_ff @(posedge lane_input_clk) begin
     lane_texels <= texel_in;
   end
 
