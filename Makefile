@@ -23,10 +23,34 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 slow_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-# cells that no step may use: the kit's hard-to-reach small cells, flops without a scan twin,
-# negative-edge flops and latches; synthesis also leaves the scan flops to layout
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* ICGx*DC*
+# Cells that no step may use, each with its reason
+DONT_USE :=
+DONT_USE += *x1p*_ASAP7*             # stock list, gates with hard-to-reach pins
+DONT_USE += A*xp*_ASAP7*             # stock list, and-or gates with hard-to-reach pins
+DONT_USE += O*xp*_ASAP7*             # stock list, or-and gates with hard-to-reach pins
+DONT_USE += N*xp*_ASAP7*             # stock list, nand and nor gates with hard-to-reach pins
+DONT_USE += I*xp*_ASAP7*             # stock list, small inverters with hard-to-reach pins
+DONT_USE += M*xp*_ASAP7*             # stock list, majority gate with hard-to-reach pins
+DONT_USE += X*xp*_ASAP7*             # stock list, xor and xnor gates with hard-to-reach pins
+DONT_USE += HA*xp*_ASAP7*            # stock list, half adder with hard-to-reach pins
+DONT_USE += HB*xp67_ASAP7*           # stock list, delay cells, which hold repair alone takes (HOLD_CELLS)
+DONT_USE += DFFHQx4*                 # flop without a scan twin
+DONT_USE += DFFL*                    # negative-edge flops
+DONT_USE += SDFL*                    # negative-edge scan flops
+DONT_USE += DFFASR*                  # flop with set and reset, which has no scan twin
+DONT_USE += DHL*                     # latches, open while the clock is high
+DONT_USE += DLL*                     # latches, open while the clock is low
+DONT_USE += ICGx*DC*                 # clock gates of over twice the area of the plain ones
+DONT_USE := $(strip $(DONT_USE))
+
+# synthesis also leaves the scan flops to layout
 SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# The kit's delay cells give hold repair 1.4 to 2 times the delay of BUFx2 and BUFx4 for their
+# area, and 3 to 13 times the delay for their leakage, at the fast and the slow corner. Hold repair
+# takes them in LVT alone, because SLVT leaks 6 to 12 times as much, and no other step takes them,
+# because placement and repair would use them as small, slow buffers.
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # stage stamps hold a hash of the stage's input files and settings, and are rewritten only when it
 # changes, so a stage is redone when the content of its inputs changes, not their dates
@@ -82,7 +106,7 @@ part_synth_settings = SYNTH_TOP=psc_part SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS
     SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
     SYNTH_RTL='$(PART_RTL)' SYNTH_SDC=constraints/psc_part_func.sdc
 part_layout_settings = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(PART) MACROS='$(PART_MACROS)' \
-    DONT_USE='$(DONT_USE)' SDC_FUNC=constraints/psc_part_func.sdc SDC_SHIFT=constraints/psc_part_shift.sdc \
+    DONT_USE='$(DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' SDC_FUNC=constraints/psc_part_func.sdc SDC_SHIFT=constraints/psc_part_shift.sdc \
     NETLIST=$(PART)/synth/synth.v
 
 $(eval $(call synth_stage,$(PART),$(PART_RTL) $(PART_SDC),$(part_synth_settings)))
@@ -92,7 +116,7 @@ part_stages := 2_1_floorplan:floorplan 2_2_macros:macros 2_3_pins:pins 2_4_taps:
     4_1_cts:cts 5_1_grt:global_route 5_2_route:detail_route 5_3_eco:eco 6_1_fill:fill final:final
 previous := synth
 $(foreach stage,$(part_stages),\
-    $(eval $(call layout_stage,$(PART),flow/psc_part,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous),$(PART_SDC),$(part_layout_settings)))\
+    $(eval $(call layout_stage,$(PART),flow/psc_part,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous),$(PART_SDC) doc/psc_part_pins.csv,$(part_layout_settings)))\
     $(eval .PHONY: $(word 2,$(subst :, ,$(stage))))\
     $(eval $(word 2,$(subst :, ,$(stage))): $(PART)/$(word 1,$(subst :, ,$(stage))).odb)\
     $(eval previous := $(word 1,$(subst :, ,$(stage)))))
@@ -220,3 +244,4 @@ include tests/routed.mk
 include flow/signoff.mk
 include flow/pins.mk
 include flow/accounting.mk
+include flow/hold.mk

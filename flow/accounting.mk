@@ -47,3 +47,13 @@ cell-accounting-fails: scripts/cell_accounting.tcl
 	$(call accounting_case,unit_not_in_design,$(accounting_part_env) $(accounting_part_synth) ACCOUNT_UNITS='$(call unit_instances,rtl/psc_part.sv) u_spare',unit u_spare has no cells)
 	@sed -E 's/^cells ([0-9]+),/cells 1\1,/' $(PART)/synth/synth_vt.rpt > $(ACCOUNTING_CASES)/wrong_total.rpt
 	$(call accounting_case,wrong_total,$(accounting_part_env) $(accounting_part_synth) ACCOUNT_TOTAL_REPORT=$(ACCOUNTING_CASES)/wrong_total.rpt,the rows sum to)
+
+# hold cells of both levels, by the pins that their chains end at
+HOLD_STAGE ?= final
+hold_count = THREADS=$(THREADS) HOLD_LEVEL=$(1) HOLD_ODB=$(2)/$(HOLD_STAGE).odb HOLD_TABLE=$(ACCOUNTING)/$(1)_hold_$(HOLD_STAGE).txt
+
+.PHONY: hold-cells
+hold-cells: scripts/hold_cell_count.tcl
+	$(call logged,$(ACCOUNTING)/logs/psc_part_hold.log,$(call hold_count,psc_part,$(PART)) $(LAYOUT_RUN) scripts/hold_cell_count.tcl)
+	$(call logged,$(ACCOUNTING)/logs/psc_top_hold.log,$(call hold_count,psc_top,$(TOP)) $(LAYOUT_RUN) scripts/hold_cell_count.tcl)
+	@for level in psc_part psc_top; do echo; cat $(ACCOUNTING)/$${level}_hold_$(HOLD_STAGE).txt; done

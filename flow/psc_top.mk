@@ -62,11 +62,11 @@ $(TOP)/synth/synth.v: $(TOP)/stamps/synth $(PART_VIEW_LEF) $(PART_VIEW_LIB_SLOW)
 
 # layout stages, each from the database of the one before
 top_layout_settings = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP) MACROS='$(TOP_MACROS)' \
-    DONT_USE='$(DONT_USE)' SDC_FUNC=constraints/psc_top/func.sdc SDC_SHIFT=constraints/psc_top/shift.sdc \
+    DONT_USE='$(DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' SDC_FUNC=constraints/psc_top/func.sdc SDC_SHIFT=constraints/psc_top/shift.sdc \
     NETLIST=$(TOP)/synth/synth.v PART_LEF=$(PART_VIEW_LEF) PART_LIB_SLOW=$(PART_VIEW_LIB_SLOW) \
     PART_LIB_TYPICAL=$(PART_VIEW_LIB_TYPICAL) PART_LIB_FAST=$(PART_VIEW_LIB_FAST)
 top_layout_env = $(top_layout_settings) THREADS=$(THREADS)
-top_flow_files = flow/common/setup.tcl tools/layout.tcl flow/psc_top/setup.tcl flow/psc_top/settings.tcl $(TOP_SDC)
+top_flow_files = flow/common/setup.tcl tools/layout.tcl flow/psc_top/setup.tcl flow/psc_top/settings.tcl $(TOP_SDC) doc/psc_top_pins.csv
 
 # $(call top_stage,STAGE,SCRIPT,PREVIOUS STAGE,FURTHER INPUT FILES)
 define top_stage

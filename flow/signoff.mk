@@ -40,10 +40,10 @@ SCAN_TABLES := $(HANDOFF_WORK)/scan_chains
 .PHONY: scan-chain-tables
 scan-chain-tables: part-final top-routed
 	@rm -f $(SCAN_TABLES)/*.txt
-	$(call logged,$(SCAN_TABLES)/psc_part.log,STAGE_ODB=$(PART)/final.odb SCAN_REPORT=$(PART)/reports/scan_chains.txt \
+	$(call logged,$(SCAN_TABLES)/psc_part.log,STAGE_ODB=$(PART)/final.odb SCAN_REPORT=$(PART)/reports/scan_chains_cts.txt \
 	    TABLE_OUT=$(SCAN_TABLES)/psc_part_chains.txt PORT_TABLE_OUT=$(SCAN_TABLES)/psc_part_scan_chains.txt \
 	    $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
-	$(call logged,$(SCAN_TABLES)/psc_top.log,STAGE_ODB=$(TOP)/final.odb SCAN_REPORT=$(TOP)/reports/scan_chains.txt \
+	$(call logged,$(SCAN_TABLES)/psc_top.log,STAGE_ODB=$(TOP)/final.odb SCAN_REPORT=$(TOP)/reports/scan_chains_cts.txt \
 	    PART_TABLE=$(SCAN_TABLES)/psc_part_chains.txt TABLE_OUT=$(SCAN_TABLES)/psc_top_chains.txt \
 	    PORT_TABLE_OUT=$(SCAN_TABLES)/psc_top_scan_chains.txt $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 

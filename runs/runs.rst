@@ -167,6 +167,76 @@ figures to it when run with ``--record``, as ``make signoff`` does.
      - 0
      - 9,728 (55.8%)
      - :doc:`psc_part_second_pass`
+   * - scan chains in clock tree order, banks clocked from the root net, stock dont-use list; 778 hold cells at the tree stage
+     - RTL at freeze
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`hold_cells_scan_order`
+   * - write buffer gates delayed for the banks, stock dont-use list; 1,622 hold cells
+     - RTL at freeze
+     - global route
+     - +6.1
+     - 0
+     - +0.2
+     - not read
+     - not run
+     - not read
+     - :doc:`hold_cells_bank_clock`
+   * - delay cells free for every step; 1,269 hold cells, 661 port buffers became delay cells
+     - RTL at freeze
+     - global route
+     - +11.8
+     - 0
+     - +0.4
+     - not read
+     - not run
+     - not read
+     - :doc:`hold_cells_delay_cells`
+   * - delay cells for hold repair alone, write buffer gates delayed; 1,016 hold cells
+     - RTL at freeze
+     - sign-off ``slack``, ``electrical``, ``clocks``
+     - +34.2
+     - 0
+     - +2.0
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_bank_clock`
+   * - delay cells, no change at the banks; 1,769 hold cells
+     - RTL at freeze
+     - GDS, flow figures
+     - +11.2
+     - 0
+     - +4.2
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_bank_clock`
+   * - register tree behind two root buffers, banks on the root net; 1,035 hold cells
+     - RTL at freeze
+     - GDS, sign-off ``slack``, ``electrical``, ``clocks``
+     - +31.9
+     - 0
+     - +6.7
+     - not read
+     - 0 (router)
+     - 9,397 (53.4%)
+     - :doc:`hold_cells_data_inputs`
+   * - only HB3xp67 and HB4xp67 for hold repair; 996 hold cells
+     - RTL at freeze
+     - GDS, flow figures
+     - +8.3
+     - 0
+     - +7.6
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_data_inputs`
 
 Top-level runs place the partitions as hardened blocks. Their figures rest on
 the partition's views and on the typical view of the mesh SRAMs, so they are
@@ -336,3 +406,43 @@ the arms.
      - 0
      - 4,617 (top)
      - :doc:`release_1_0_1`
+   * - on the partition with delayed write buffer gates; 2,048 hold cells, flat hold -9.5 ps
+     - RTL at freeze
+     - GDS, sign-off ``slack``, ``electrical``, ``clocks``
+     - +39.6 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_bank_clock`
+   * - scan chains in clock tree order, delay cells, on the partition with two root buffers; 1,944 hold cells
+     - RTL at freeze
+     - GDS, sign-off ``slack``, ``electrical``, ``clocks``, flat timing
+     - +46.3 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_data_inputs`
+   * - input paths repaired at global route only; 2,016 hold cells
+     - RTL at freeze
+     - GDS, flow figures
+     - +34.9
+     - 0
+     - +4.1
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_data_inputs`
+   * - only HB3xp67 and HB4xp67 for hold repair; 1,490 hold cells
+     - RTL at freeze
+     - GDS, flow figures
+     - +41.7
+     - 0
+     - 0.0
+     - not read
+     - 0 (router)
+     - not read
+     - :doc:`hold_cells_data_inputs`

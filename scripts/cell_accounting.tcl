@@ -152,6 +152,25 @@ proc forward {inst} {
     return $::reach($name)
 }
 
+# units of the flops whose scan inputs a cell feeds, through logic, for cells that the layout put
+# on a scan path alone
+proc scan_units {inst} {
+    set found {}
+    foreach iterm [signal_iterms $inst OUTPUT] {
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set load_inst [$load getInst]
+            lassign $::class([plain_name $load_inst]) kind unit
+            switch -- $kind {
+                flop { if {[[$load getMTerm] getName] eq "SI"} { lappend found $unit } }
+                gate - macro - partition - physical {}
+                default { lappend found {*}[scan_units $load_inst] }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # backward walk to the registers and macros that drive a cell, for logic that feeds only ports
 # or partition pins
 proc backward {inst} {
@@ -189,8 +208,13 @@ foreach inst [$block getInsts] {
     set name [plain_name $inst]
     lassign $class($name) kind unit
     if {$kind ne "logic"} continue
-    if {![llength [forward $inst]]} { fail "logic cell $name feeds nothing" }
     set fed [lsearch -all -inline -not -regexp [forward $inst] {^(ports|partitions)$}]
+    if {![llength [forward $inst]]} {
+        # Setup repair can move a scan input behind an inverter pair of its own, which then
+        # feeds that scan input alone and counts with the flop's unit.
+        set fed [scan_units $inst]
+        if {![llength $fed]} { fail "logic cell $name feeds nothing" }
+    }
     if {[llength $fed] == 1} {
         set row [lindex $fed 0]
     } else {

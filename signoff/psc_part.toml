@@ -35,7 +35,7 @@ against = "mean"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
+reason = "the scan chains are stitched by location after the first global placement and again in clock tree order once the tree is built"
 
 # the feed points are generated from the partition's grid; they must match the layout that is signed off
 [[rebuilt]]

@@ -128,7 +128,7 @@ output_ns = [0.0, 5.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
+reason = "the scan chains are stitched by location after the first global placement and again in clock tree order once the tree is built"
 
 # outputs and inputs that the interface fixes
 [[allow]]

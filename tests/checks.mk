@@ -61,6 +61,10 @@ SCAN_PART := $(CHECKS)/scan_$(SCAN_STAGE)/part
 SCAN_TOP := $(CHECKS)/scan_$(SCAN_STAGE)/top
 SCAN_BAD := $(CHECKS)/scan_$(SCAN_STAGE)/fails
 
+# the stitching record that a stage carries: that of the first stitch up to detailed placement,
+# then that of the clock tree stage, which restitches the chains in the order of the tree
+scan_record = $(1)/reports/$(if $(filter 2_% 3_%,$(SCAN_STAGE)),scan_chains.txt,scan_chains_cts.txt)
+
 $(SCAN_PART)/netlist.v: $(PART)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_PART)/netlist.log,$(part_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
@@ -68,14 +72,14 @@ $(SCAN_TOP)/netlist.v: $(TOP)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_TOP)/netlist.log,$(top_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
 $(SCAN_PART)/chains.txt: $(PART)/$(SCAN_STAGE).odb scripts/scan_chain_table.tcl
-	$(call logged,$(SCAN_PART)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(PART)/reports/scan_chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
+	$(call logged,$(SCAN_PART)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(PART)) TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
 $(SCAN_TOP)/chains.txt: $(TOP)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
-	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(TOP)/reports/scan_chains.txt PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
+	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(TOP)) PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
 # the partition's netlist with one scan input of chain 2 left open
 $(SCAN_BAD)/netlist.v: $(PART)/$(SCAN_STAGE).odb scripts/cut_scan_connection.tcl
-	$(call logged,$(SCAN_BAD)/netlist.log,STAGE_ODB=$< SCAN_REPORT=$(PART)/reports/scan_chains.txt CUT_CHAIN=2 NETLIST_OUT=$@ $(LAYOUT_RUN) scripts/cut_scan_connection.tcl)
+	$(call logged,$(SCAN_BAD)/netlist.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(PART)) CUT_CHAIN=2 NETLIST_OUT=$@ $(LAYOUT_RUN) scripts/cut_scan_connection.tcl)
 
 # $(call scan_shift_run,FOLDER,FILES,DEFINES,CHAIN TABLE)
 define scan_shift_run

@@ -30,6 +30,14 @@ foreach macro $::env(MACROS) {
     foreach {corner tag} $corner_tags { lappend libs($corner) $lib_dir/$macro.lib }
 }
 
+# a cell that the dont-use list bars, which a swap of masters must not bring in either
+proc barred {master_name} {
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $master_name]} { return 1 }
+    }
+    return 0
+}
+
 proc read_libraries {} {
     foreach lib [lsort -unique [concat $::libs(slow) $::libs(fast)]] { read_liberty $lib }
     set_dont_use $::env(DONT_USE)
@@ -206,11 +214,11 @@ proc read_constraints_after_tree {} {
     set_mode func
 }
 
-# Hold repair in two passes. Paths between registers are repaired to the margin. Paths from
-# inputs are repaired to their own margin, or left as they are where none is given, because their
-# minimum input delay of 0 already leaves out the clock-to-output of the top's register, and
-# their window between hold at the fast corner and setup at the slow one is only a few
-# picoseconds wide. A pass runs only where some end misses its margin, because the repair
+# Hold repair in two passes, the only step that may take the delay cells. Paths between
+# registers are repaired to the margin. Paths from inputs are repaired to their own margin, or
+# left as they are where none is given, because their minimum input delay of 0 already leaves
+# out the clock-to-output of the top's register, and their window between hold at the fast
+# corner and setup at the slow one is only a few picoseconds wide. A pass runs only where some end misses its margin, because the repair
 # also pads ends that meet hold narrowly, which costs the port paths setup.
 proc worst_hold_slack {} {
     set worst ""
@@ -222,6 +230,7 @@ proc worst_hold_slack {} {
 }
 
 proc repair_hold {margin input_margin} {
+    unset_dont_use $::env(HOLD_CELLS)
     foreach mode {func shift} {
         set_mode $mode
         set_false_path -hold -from [all_inputs -no_clocks]
@@ -246,6 +255,7 @@ proc repair_hold {margin input_margin} {
             repair_timing -hold -hold_margin $input_margin -max_buffer_percent 40
         }
     }
+    set_dont_use $::env(HOLD_CELLS)
 }
 
 # violations that the router's report lists
@@ -264,7 +274,8 @@ proc route_violations {report} {
 
 # Every input keeps one buffer of its own beside its pin, which sign-off asks for and which the
 # repairs would otherwise take out on the paths that they speed up. A port found without one
-# gets a new buffer, and all of them are held against later changes.
+# gets a new buffer, and all of them are held against later changes. The net from the pin to the
+# buffer is held too, so that hold repair puts its cells behind the port buffer, not ahead of it.
 proc keep_port_buffers {buffer_master} {
     set block [ord::get_db_block]
     set added 0
@@ -279,10 +290,212 @@ proc keep_port_buffers {buffer_master} {
                 -buffer_name port_buffer -net_name port_buffered
             incr added
         }
-        foreach iterm [$net getITerms] {
+        foreach iterm [[$bterm getNet] getITerms] {
             [$iterm getInst] setDoNotTouch 1
             incr held
         }
+        [$bterm getNet] setDoNotTouch 1
     }
     puts "port buffers: $added added, $held held"
+}
+
+# The pin assignment of both levels is frozen as released: each pin takes the layer and the
+# centre that the committed pin table gives it. A pin reaches from the die edge inward to twice
+# its centre's distance from that edge, and along the edge it has its layer's minimum width (nm).
+set pin_widths {M3 18 M4 24 M5 24 M6 32 M7 32}
+
+proc place_pins_from_table {table x_column y_column origin sides} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set channel [open $table]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set header {}
+    set placed 0
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line ,]
+        if {![llength $header]} {
+            set header $fields
+            continue
+        }
+        if {[llength $fields] != [llength $header]} { error "$table: unparsed line $line" }
+        set row {}
+        foreach key $header value $fields { dict set row $key $value }
+        set name [dict get $row pin]
+        set edge [dict get $row edge]
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "$table names a port $name that the design lacks" }
+        if {[dict get $sides $name] ne $edge} {
+            error "$table puts $name on the $edge edge, its pattern on the [dict get $sides $name] edge"
+        }
+        if {[llength [$bterm getBPins]]} { error "$name has a pin already" }
+        set layer_name [dict get $row layer]
+        if {![dict exists $::pin_widths $layer_name]} { error "$table puts $name on $layer_name, which takes no pins" }
+        set width [dict get $::pin_widths $layer_name]
+        set x [expr {([dict get $row $x_column] - [lindex $origin 0]) * $dbu}]
+        set y [expr {([dict get $row $y_column] - [lindex $origin 1]) * $dbu}]
+        switch -- $edge {
+            west { set box [list [$die xMin] [expr {round($y - $width / 2.0)}] [expr {round(2 * $x - [$die xMin])}] [expr {round($y + $width / 2.0)}]] }
+            east { set box [list [expr {round(2 * $x - [$die xMax])}] [expr {round($y - $width / 2.0)}] [$die xMax] [expr {round($y + $width / 2.0)}]] }
+            south { set box [list [expr {round($x - $width / 2.0)}] [$die yMin] [expr {round($x + $width / 2.0)}] [expr {round(2 * $y - [$die yMin])}]] }
+            north { set box [list [expr {round($x - $width / 2.0)}] [expr {round(2 * $y - [$die yMax])}] [expr {round($x + $width / 2.0)}] [$die yMax]] }
+            default { error "$table puts $name on an edge $edge" }
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] {*}$box
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    if {$placed != [dict size $sides]} { error "$table places $placed pins of [dict size $sides] ports" }
+    puts "pins: $placed placed from $table"
+}
+
+# A macro's clock enters the tree at its own clock pin, or at the clock gate that drives that pin
+# and nothing else. The entry is taken off the clock net before the tree is built and joined to
+# the tree afterwards.
+proc clock_entry {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return $iterm }
+    set gate ""
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            if {[string match ICG* [[[$other getInst] getMaster] getName]]} { set gate [$other getInst] }
+        } else {
+            incr loads
+        }
+    }
+    if {$gate ne "" && $loads == 1} { return [$gate findITerm CLK] }
+    return $iterm
+}
+
+# A macro's clock gate stands beside the macro's clock pin, where its leaf buffer stood, just
+# outside the edge that holds the pin, so that it drives the 25 fF pin on a short wire. It is the
+# strongest plain gate. Returns where the buffer that feeds the
+# entry goes: beside the gate, or beside the pin where the macro has no gate.
+proc place_macro_gate {macro entry gate_master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1.0 : -2.0}]
+    set x [expr {double($pin_x) / $dbu + $side}]
+    set y [expr {double($pin_y) / $dbu - 0.5}]
+    set gate [$entry getInst]
+    if {[$gate getName] eq [$macro getName]} { return [list $x $y] }
+    $gate swapMaster [[ord::get_db] findMaster $gate_master]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    return [list [expr {$x + 2.0 * $side}] $y]
+}
+
+# once its feed is connected, repair leaves a macro's clock gate as placed
+proc keep_macro_gate {entry} {
+    set gate [$entry getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} { $gate setDoNotTouch 1 }
+}
+
+# Scan chains in the order of the clock tree. The stitching record gives each chain's flops in the
+# order of their places. Each chain keeps its flops, its first flop and its last, and takes the
+# flops of one leaf net of the tree in a row, so that almost every scan path joins two flops on
+# the same leaf and needs no hold cell. The leaves follow one another in the mean order of their
+# flops in the record, which keeps the chain's route. A synchronizer's first stage keeps its
+# second stage right behind it. The new order goes to a record of its own.
+proc restitch_in_clock_order {record_in record_out first_stages} {
+    set block [ord::get_db_block]
+    set chains {}
+    set headers {}
+    set channel [open $record_in]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^chain (\d+)} $line -> chain]} {
+            dict set headers $chain $line
+            dict set chains $chain {}
+        } elseif {[regexp {^  (\S+)$} $line -> name]} {
+            dict lappend chains $chain $name
+        } elseif {[string trim $line] ne ""} {
+            error "unparsed line in $record_in: $line"
+        }
+    }
+    close $channel
+
+    set record [open $record_out w]
+    set transitions 0
+    dict for {chain names} $chains {
+        # units of one flop, or of a first stage and the flop behind it
+        set units {}
+        for {set i 0} {$i < [llength $names]} {incr i} {
+            set name [lindex $names $i]
+            set unit [list $name]
+            foreach pattern $first_stages {
+                if {[string match $pattern $name] && $i + 1 < [llength $names]} {
+                    lappend unit [lindex $names [incr i]]
+                    break
+                }
+            }
+            lappend units [list $i $unit]
+        }
+        set first [lindex $units 0]
+        set last [lindex $units end]
+
+        # the middle units by leaf, the leaves by the mean position of their units
+        set leaves {}
+        foreach entry [lrange $units 1 end-1] {
+            set inst [$block findInst [lindex $entry 1 0]]
+            if {$inst eq "NULL"} { error "scan flop [lindex $entry 1 0] of chain $chain is not in the design" }
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $entry
+        }
+        set ranked {}
+        dict for {leaf entries} $leaves {
+            set sum 0.0
+            foreach entry $entries { set sum [expr {$sum + [lindex $entry 0]}] }
+            lappend ranked [list [expr {$sum / [llength $entries]}] $entries]
+        }
+        set order [lindex $first 1]
+        foreach group [lsort -real -index 0 $ranked] {
+            foreach entry [lindex $group 1] { lappend order {*}[lindex $entry 1] }
+        }
+        lappend order {*}[lindex $last 1]
+        if {[lsort $order] ne [lsort $names]} { error "chain $chain lost or gained flops in its new order" }
+
+        # every scan input of the chain but the first reads the output of the flop before it
+        set previous ""
+        set leaf ""
+        foreach name $order {
+            set inst [$block findInst $name]
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$previous ne ""} {
+                set si [$inst findITerm SI]
+                $si disconnect
+                $si connect [[$previous findITerm QN] getNet]
+                if {$clock_net ne $leaf} { incr transitions }
+            }
+            set previous $inst
+            set leaf $clock_net
+        }
+
+        puts $record [dict get $headers $chain]
+        foreach name $order { puts $record "  $name" }
+    }
+    close $record
+
+    # buffers and inverters that fed scan inputs alone now drive nothing
+    set removed 1
+    set dropped 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            if {[$inst isDoNotTouch]} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            incr dropped
+        }
+    }
+    puts "scan chains in clock tree order: [dict size $chains] chains, $transitions changes of leaf, $dropped cells that drove nothing taken out"
 }

@@ -11,15 +11,15 @@ keep_port_buffers BUFx6f_ASAP7_75t_SL
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the banks on a macro tree of their own, clocked apart from the
-# registers that drive their inputs. Their clock pins leave the net here and join the register
+# registers that drive their inputs. Their clock entries leave the net here and join the register
 # tree once it stands.
 set block [ord::get_db_block]
-set bank_pins {}
+set bank_entries {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $bank_master} continue
-    set pin [$inst findITerm clk]
-    $pin disconnect
-    lappend bank_pins $pin
+    set entry [clock_entry [$inst findITerm clk]]
+    $entry disconnect
+    lappend bank_entries $inst $entry
 }
 
 # The tree is built of SLVT buffers. Port paths are launched or captured at the mean arrival
@@ -37,61 +37,66 @@ if {[llength [info commands bounded_clock_tree]]} {
     clock_tree_synthesis {*}$tree_options
 }
 
-# Each bank is clocked through a buffer of its own beside its pin, fed from the nearest net of
-# the tree that drives clock gates and lies ahead of every gate. The bank then takes its clock
-# about one gate delay before the registers, which covers most of its 50 ps hold and keeps its
-# 25 fF clock pin off the register leaves.
-proc ungated {net} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return [expr {[$net getName] eq "clk"}] }
-        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
+# Each bank is clocked through a buffer of its own beside its clock entry, fed from the root net
+# of the tree. Its clock pin lies at the north end of the bank, 110 to 170 um from the root, and
+# the wire there takes some 75 ps at FF, so the bank gets its clock no sooner than the registers
+# that launch its write data, behind the entry gates at the end of the tree. The bank holds its
+# inputs for 50 ps. The register tree therefore hangs from the root net through added buffers
+# beside the root buffer, one at a time, until every path into the banks keeps the tree stage's
+# hold margin at both corners. Every register takes the same delay, so the skew between them and
+# the partition's timing view keep their shape. The bank's 25 fF clock pin stays off the leaves.
+set dbu [$block getDbUnitsPerMicron]
+set root_net [[[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+set root_driver ""
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set root_driver [$iterm getInst] }
 }
-
-set gate_nets {}
-foreach net [$block getNets] {
-    set driver ""
-    set gates 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr gates
-        }
-    }
-    if {$driver ne "" && $gates && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} {
-        lappend gate_nets $net $driver
-    }
-}
+lassign [$root_driver getLocation] root_x root_y
 
 set bank_clock_buffer BUFx6f_ASAP7_75t_SL
-foreach pin $bank_pins {
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach {net driver} $gate_nets {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $pin connect $best
-    set bank [$pin getInst]
-    set box [$bank getBBox]
-    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1.0 : -2.0}]
-    set location [list [expr {$pin_x / 1000.0 + $side}] [expr {$pin_y / 1000.0 - 0.5}]]
-    insert_buffer -buffer_cell $bank_clock_buffer -load_pins [get_pins [$bank getName]/clk] \
-        -location $location -buffer_name [$bank getName].clock_buffer -net_name [$bank getName].clock
-    puts [format "bank %s clocked from %s, %.1f um from its pin" [$bank getName] [$best getName] \
-        [expr {$best_distance / 1000.0}]]
+set bank_gate ICGx5_ASAP7_75t_SL
+set bank_buffers {}
+foreach {bank entry} $bank_entries {
+    set location [place_macro_gate $bank $entry $bank_gate]
+    $entry connect $root_net
+    set inst [$entry getInst]
+    set buffer [insert_buffer -buffer_cell $bank_clock_buffer \
+        -load_pins [get_pins [$inst getName]/[[$entry getMTerm] getName]] \
+        -location $location -buffer_name [$bank getName].clock_buffer -net_name [$bank getName].clock]
+    lappend bank_buffers [[sta::sta_to_db_inst $buffer] getName]
+    keep_macro_gate $entry
+    puts "bank clock entry [$inst getName]/[[$entry getMTerm] getName] fed from the root net [$root_net getName]"
 }
+
+set bank_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    lappend bank_inputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name != clk"]
+}
+proc bank_hold {} {
+    estimate_parasitics -placement
+    set path [lindex [find_timing_paths -path_delay min -to $::bank_inputs \
+        -scenes {func_fast shift_fast func_slow shift_slow}] 0]
+    return [get_property $path slack]
+}
+
+set register_root_buffer BUFx16f_ASAP7_75t_SL
+set register_root_margin 8
+set register_net $root_net
+set levels 0
+while {$levels < 3 && [bank_hold] < $register_root_margin} {
+    set loads {}
+    foreach iterm [$register_net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $bank_buffers} continue
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set root_buffer [insert_buffer -buffer_cell $register_root_buffer -load_pins $loads \
+        -location [list [expr {double($root_x) / $dbu + 2.0 * ($levels + 1)}] [expr {double($root_y) / $dbu}]] \
+        -buffer_name clkbuf_register_root -net_name clknet_register_root]
+    set register_net [[[sta::sta_to_db_inst $root_buffer] findITerm Y] getNet]
+    incr levels
+}
+puts [format "register tree behind %d added root buffers, worst hold into the banks %.1f ps" $levels [bank_hold]]
 
 # Output registers launch into 150 ps of the period counted from the mean register arrival, and
 # the tree builder gave their leaves small buffers that clock them behind the mean. The leaf
@@ -130,6 +135,9 @@ dict for {name leaf} $leaves {
     if {[[$leaf getMaster] getWidth] < [$strong getWidth]} { $leaf swapMaster $strong }
 }
 puts "leaf buffers of output registers: [dict size $leaves], now $strong_leaf_buffer or larger"
+
+restitch_in_clock_order $build_dir/reports/scan_chains.txt $build_dir/reports/scan_chains_cts.txt \
+    $scan_chain_end_excludes
 detailed_placement
 report_cts
 

@@ -79,7 +79,7 @@ proc narrow_input_paths {} {
             if {[$inst isDoNotTouch]} continue
             set master [$inst getMaster]
             set faster [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
-            if {$faster eq "NULL" || $faster eq $master} continue
+            if {$faster eq "NULL" || $faster eq $master || [barred [$faster getName]]} continue
             $inst swapMaster $faster
             if {[worst_slack $pin min $hold_scenes] < $::input_hold_margin} {
                 $inst swapMaster $master
@@ -131,7 +131,7 @@ proc widen_input_paths {} {
             if {[$inst isDoNotTouch]} continue
             set master [$inst getMaster]
             set slower [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
-            if {$slower eq "NULL" || $slower eq $master} continue
+            if {$slower eq "NULL" || $slower eq $master || [barred [$slower getName]]} continue
             $inst swapMaster $slower
             if {[worst_slack $pin max $setup_scenes] < $::input_setup_margin} {
                 $inst swapMaster $master
@@ -232,9 +232,7 @@ proc same_function_masters {master} {
         foreach candidate [$library getMasters] {
             set name [$candidate getName]
             if {![regexp "^${base}x\[0-9\]+f?_ASAP7_75t_S?L\$" $name]} continue
-            set barred 0
-            foreach pattern $::env(DONT_USE) { if {[string match $pattern $name]} { set barred 1 } }
-            if {!$barred} { lappend found $candidate }
+            if {![barred $name]} { lappend found $candidate }
         }
     }
     return $found
@@ -350,7 +348,7 @@ read_extracted 5_3_eco
 # changes.
 proc flip_flavour {master} {
     set name [$master getName]
-    if {[regsub {_SL$} $name _L other] || [regsub {_L$} $name _SL other]} {
+    if {([regsub {_SL$} $name _L other] || [regsub {_L$} $name _SL other]) && ![barred $other]} {
         return [[ord::get_db] findMaster $other]
     }
     return NULL

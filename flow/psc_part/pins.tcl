@@ -17,25 +17,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "pins: [llength $east] east, [llength $south] south"
 
-# both groups start at the south-east corner, which faces the middle of the die in every copy
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die_right [expr {[$die xMax] / double($dbu)}]
-set east_region "right:$core_margin-[expr {$core_margin + $east_span}]"
-set south_region "bottom:[expr {$die_right - $core_margin - $south_span}]-[expr {$die_right - $core_margin}]"
-set_io_pin_constraint -pin_names $east -region $east_region
-set_io_pin_constraint -pin_names $south -region $south_region
-
-# each bus together and in bit order
-set buses {}
-foreach name [concat $east $south] {
-    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} { dict lappend buses $base [list $bit $name] }
-}
-dict for {base bits} $buses {
-    set_io_pin_constraint -group -order -pin_names [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
-}
-
-place_pins -hor_layers $east_layer -ver_layers $south_layer -corner_avoidance $core_margin \
-    -min_distance $pin_distance_tracks -min_distance_in_tracks
+# The pins stand where release 1.0 put them, whatever the netlist, read from the R0 columns of the
+# committed pin table and moved to the partition's own origin.
+set sides {}
+foreach side {east south} { foreach name [set $side] { dict set sides $name $side } }
+set channel [open $pin_table]
+regexp {u_part0 R0 at \(([-0-9.]+) ([-0-9.]+)\)} [read $channel] -> origin_x origin_y
+close $channel
+place_pins_from_table $pin_table u_part0_x u_part0_y [list $origin_x $origin_y] $sides
 
 save_stage 2_3_pins

@@ -14,15 +14,13 @@ set bank_halo 1.0
 # pins: busy buses on the east edge, low-rate ones and the clock on the south edge
 set east_patterns {texel_out* texel_in* fill_* bank_* tile_*}
 set south_patterns {coord_* credit_* pixel_* scan_* rst_n clk}
-set east_span 60.0
-set south_span 40.0
 
 # Each edge has its pins on one layer, because a mirrored copy can then be put on the top's
-# tracks of that layer by a shift of less than one pitch. The 907 east pins fit their span on
-# M4 only with a pin on every track.
+# tracks of that layer by a shift of less than one pitch. The 907 east pins fill 60 um of M4 with
+# a pin on every track. The assignment is that of the pin table.
 set east_layer M4
 set south_layer M3
-set pin_distance_tracks 1
+set pin_table doc/psc_part_pins.csv
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L

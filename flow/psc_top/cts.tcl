@@ -142,13 +142,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # The tree builder would put the mesh SRAMs on a macro tree of their own beside the partitions,
-# clocked apart from the registers around them. Their clock pins leave the net here and join the
-# register tree once it stands.
-set sram_pins {}
-foreach entry [numbered_insts $sram_master] {
-    set pin [[lindex $entry 1] findITerm clk]
-    $pin disconnect
-    lappend sram_pins $pin
+# clocked apart from the registers around them. Their clock entries leave the net here and join
+# the register tree once it stands.
+set sram_entries {}
+foreach numbered [numbered_insts $sram_master] {
+    set entry [clock_entry [[lindex $numbered 1] findITerm clk]]
+    $entry disconnect
+    lappend sram_entries [lindex $numbered 1] $entry
 }
 
 # The partitions stay on the tree as sinks with the insertion delay of their timing view, so the
@@ -166,8 +166,8 @@ if {[llength [info commands bounded_clock_tree]]} {
     clock_tree_synthesis {*}$tree_options
 }
 
-# Each SRAM is clocked through a buffer of its own beside its pin, fed from the nearest net of the
-# register tree that drives clock gates and has no gate ahead of it. The SRAM then takes its
+# Each SRAM is clocked through a buffer of its own beside its clock entry, fed from the nearest net
+# of the register tree that drives clock gates and has no gate ahead of it. The SRAM then takes its
 # clock about when the registers behind those gates do, and its 25 fF clock pin stays off their
 # leaves.
 proc ungated {net} {
@@ -199,8 +199,12 @@ foreach net [$block getNets] {
 }
 
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
-foreach pin $sram_pins {
-    lassign [$pin getAvgXY] found pin_x pin_y
+set sram_gate ICGx5_ASAP7_75t_SL
+set dbu [$block getDbUnitsPerMicron]
+foreach {sram entry} $sram_entries {
+    set location [place_macro_gate $sram $entry $sram_gate]
+    set pin_x [expr {round([lindex $location 0] * $dbu)}]
+    set pin_y [expr {round([lindex $location 1] * $dbu)}]
     set best ""
     set best_distance 0
     foreach {net driver} $gate_nets {
@@ -211,15 +215,16 @@ foreach pin $sram_pins {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    set sram [$pin getInst]
-    set box [$sram getBBox]
-    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1.0 : -2.0}]
-    set location [list [expr {[microns $pin_x] + $side}] [expr {[microns $pin_y] - 0.5}]]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] \
+    $entry connect $best
+    set inst [$entry getInst]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/[[$entry getMTerm] getName]] \
         -location $location -buffer_name [$sram getName].clock_buffer -net_name [$sram getName].clock
-    puts [format "%s clocked from %s, %.1f um from its pin" [$sram getName] [$best getName] [microns $best_distance]]
+    keep_macro_gate $entry
+    puts [format "%s/%s clocked from %s, %.1f um from it" [$inst getName] [[$entry getMTerm] getName] [$best getName] \
+        [microns $best_distance]]
 }
+
+restitch_in_clock_order $build_dir/reports/scan_chains.txt $build_dir/reports/scan_chains_cts.txt $sync_first_stage
 detailed_placement
 report_cts
 

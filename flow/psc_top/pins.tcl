@@ -18,32 +18,10 @@ foreach bterm [$block getBTerms] {
     dict lappend sides $side $name
 }
 
-# the arms lie between the partitions
-set die [microns [[$block getDieArea] xMax]]
-set arm_west 0
-set arm_east $die
-set arm_south 0
-set arm_north $die
-foreach entry [numbered_insts $part_master] {
-    set box [[lindex $entry 1] getBBox]
-    if {[microns [$box xMin]] < $die / 2} {
-        set arm_west [expr {max($arm_west, [microns [$box xMax]])}]
-    } else {
-        set arm_east [expr {min($arm_east, [microns [$box xMin]])}]
-    }
-    if {[microns [$box yMin]] < $die / 2} {
-        set arm_south [expr {max($arm_south, [microns [$box yMax]])}]
-    } else {
-        set arm_north [expr {min($arm_north, [microns [$box yMin]])}]
-    }
-}
-set across [format "%.3f-%.3f" [expr {$arm_west + $pin_margin}] [expr {$arm_east - $pin_margin}]]
-set along [format "%.3f-%.3f" [expr {$arm_south + $pin_margin}] [expr {$arm_north - $pin_margin}]]
-dict for {side names} $sides {
-    set region [dict get {north top east right west left south bottom} $side]:[expr {$side in {north south} ? $across : $along}]
-    puts "[llength $names] pins on the $side edge, $region"
-    set_io_pin_constraint -pin_names $names -region $region
-}
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 2 -min_distance_in_tracks
+# The pins stand where release 1.0 put them, whatever the netlist, read from the committed pin
+# table.
+set names {}
+dict for {side list} $sides { foreach name $list { dict set names $name $side } }
+place_pins_from_table $pin_table x y {0 0} $names
 
 save_stage 2_4_pins

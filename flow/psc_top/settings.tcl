@@ -26,7 +26,7 @@ set west_patterns {eye_* apb_* pclk presetn}
 set south_patterns {clk rst_n scan_*}
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
-set pin_margin 0.54
+set pin_table doc/psc_top_pins.csv
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
