@@ -67,3 +67,27 @@ hold-census-fails: scripts/hold_census.tcl tests/cases/hold_census_bad.tcl scrip
 	@grep -q '^delay cells: FAIL: .*has time_unit 1ps, not 1ns' $(HOLD_CASES)/delay_cells.log || \
 	    { tail -5 $(HOLD_CASES)/delay_cells.log; echo "delay cells: failed without the time unit"; exit 1; }
 	@echo "macro views in ps: $$(grep -m1 '^delay cells: FAIL' $(HOLD_CASES)/delay_cells.log)"
+
+# Workload power of the sign-off runs and hold cells of the census against the specification's
+# targets: 27.0 mW a partition and 135 mW assembled, at most 2,500 and 2,190 hold cells. The
+# top's power figure is that of the assembled design.
+POWER_HOLD_LIMITS := psc_part:27.0:2500 psc_top:135:2190
+power_hold_arguments = $(foreach entry,$(POWER_HOLD_LIMITS),$(word 1,$(subst :, ,$(entry))) \
+    $(1)/$(word 1,$(subst :, ,$(entry)))/report.json $(HOLD_CENSUS)/$(word 1,$(subst :, ,$(entry))).txt \
+    $(word 2,$(subst :, ,$(entry))) $(word 3,$(subst :, ,$(entry))))
+
+.PHONY: power-hold power-hold-fails
+power-hold: hold-census
+	python3 scripts/check_power_hold.py $(call power_hold_arguments,$(BUILD)/signoff)
+
+# a copy of the partition's report with 0.1 mW over its target must fail
+power-hold-fails: hold-census
+	@mkdir -p $(HOLD_CENSUS)/cases/psc_part
+	@python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['power_mw']=27.1; json.dump(r,open(sys.argv[2],'w'))" \
+	    $(BUILD)/signoff/psc_part/report.json $(HOLD_CENSUS)/cases/psc_part/report.json
+	@if python3 scripts/check_power_hold.py psc_part $(HOLD_CENSUS)/cases/psc_part/report.json $(HOLD_CENSUS)/psc_part.txt 27.0 2500 \
+	    > $(HOLD_CENSUS)/cases/power.log 2>&1; then echo "the power and hold check passed a partition over its power target"; exit 1; fi
+	@grep -q "^psc_part  power_mw .*FAIL" $(HOLD_CENSUS)/cases/power.log || \
+	    { cat $(HOLD_CENSUS)/cases/power.log; echo "the power and hold check failed the bad case, but not on power"; exit 1; }
+	@cat $(HOLD_CENSUS)/cases/power.log
+	@echo "the power and hold check rejects the bad case, as it must"

@@ -51,6 +51,7 @@ step latency_routed make THREADS="$jobs" latency-routed
 step pin_table make THREADS="$jobs" pin-table pin-table-fails
 step exceptions make THREADS="$jobs" exception-endpoints exception-endpoints-fails
 step cell_accounting make THREADS="$jobs" cell-accounting cell-accounting-fails
+step power_hold make THREADS="$jobs" hold-census hold-census-fails power-hold power-hold-fails
 step lane_proof make THREADS="$jobs" prove-lane prove-lane-fails lane-bench lane-bench-fails
 
 # the hand-off set, which also needs the pin table, flat timing, clock insertion and scan chains
