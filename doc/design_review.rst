@@ -216,8 +216,9 @@ and the test or run that covers it. Bench runs are named by their
      - Hold cells of an input stand on the register's branch after the
        enable tap. The enables keep their own hold against the gate's early
        clock without cells.
-     - partition sign-off ``slack`` on the gated layout, enable paths
-       listed in the release 1.1 run record
+     - partition sign-off ``slack`` on the gated layout; the enable paths
+       keep at least +50.5 ps of setup and +4.2 ps of hold
+       (:doc:`../runs/release_1_1`)
    * - E2
      - The low fill enable's +14.4 ps rested on a substitute gate clocked
        at 88.1 ps at SS. A 136-register gate clocked at 76 to 81 ps, as the
@@ -227,8 +228,8 @@ and the test or run that covers it. Bench runs are named by their
      - The specification states the depth that the enable needs and reads
        the path again on the gated layout, where the sign-off's setup check
        at SS covers it.
-     - partition sign-off ``slack`` at SS on the gated layout (release 1.1
-       run record)
+     - partition sign-off ``slack`` at SS on the gated layout; the low
+       fill enable keeps +52.3 ps (:doc:`../runs/release_1_1`)
    * - E3
      - The hold estimate at the bank inputs moved only the SRAM clock,
        though the read address registers now take their clock through
@@ -238,7 +239,8 @@ and the test or run that covers it. Bench runs are named by their
      - The specification says that its figures count the uncertainty and
        leave out the address registers' gates, and refers to the gated
        layout's measured figures.
-     - partition sign-off ``slack`` at FF on the gated layout
+     - partition sign-off ``slack`` at FF on the gated layout; the bank
+       inputs keep +20.4 ps at FF (:doc:`../runs/release_1_1`)
    * - E4
      - In ``shift`` the test enable opens every SRAM gate, so the SRAMs are
        clocked in every shift cycle with whatever the scan flops present,

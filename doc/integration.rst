@@ -54,27 +54,30 @@ below are in ``func``, with the clock driver above, from
      - Partition registers, mean
      - Offset from the top's mean
    * - SS
-     - 259.8
-     - 114.6 to 115.7
-     - 139.7 to 139.8
-     - 254.4 to 255.4
-     - -5.4 to -4.4
+     - 400.5
+     - 141.6 to 166.1
+     - 234.4 to 234.7
+     - 386.0 to 390.7
+     - -14.5 to -9.8
    * - TT
-     - 201.4
-     - 93.0 to 94.2
-     - 108.6 to 108.7
-     - 201.7 to 202.8
-     - +0.3 to +1.4
+     - 306.4
+     - 110.3 to 128.3
+     - 182.6 to 182.8
+     - 300.5 to 303.5
+     - -5.9 to -2.9
    * - FF
-     - 170.4
-     - 82.0 to 83.1
-     - 92.4 to 92.5
-     - 174.5 to 175.5
-     - +4.1 to +5.1
+     - 254.8
+     - 93.0 to 107.4
+     - 155.6 to 155.8
+     - 254.9 to 256.9
+     - +0.1 to +2.1
 
-The final stage of ``make top``, which takes the partition tree from the
-partition's timing views instead, reports offsets of -6.0 to -5.0 ps at SS
-and +6.7 to +7.8 ps at FF. ``pclk`` reaches the APB registers 113.0 to
+The figures are those of release 1.1, whose partition tree hangs its
+registers behind two added root buffers so that the banks take their clock
+ahead of them. The partition's timing views give its tree as 193.3 ps at
+SS, 41.4 ps less than measured in place, and the top's tree, balanced to the
+views, clocks the partition registers 9.8 to 14.5 ps ahead of its own at
+SS. ``pclk`` reaches the APB registers 113.0 to
 140.3 ps after its pin at SS (``make top``, final clock report).
 
 Resets
@@ -286,9 +289,9 @@ compositor's budget leaves ``pix_ready`` 282 ps inside the block, and it
 drives only the output stage.
 
 Flat timing of both levels (``make flat-timing`` on ``build/psc_part`` and
-``build/psc_top``) left +270.1 ps on the worst path into a partition and
-+348.1 ps on the crossbar hop at SS, with setup +54.0 ps at SS and hold
-+1.4 ps at SS and +4.4 ps at FF over the whole design.
+``build/psc_top``, release 1.1) left +223.8 ps on the worst path into a
+partition and +295.3 ps on the crossbar hop at SS, with setup +34.7 ps at SS
+and hold +16.0 ps at SS and +5.6 ps at FF over the whole design.
 
 Scan
 ----
@@ -324,22 +327,23 @@ a bit leaves the chain inverted.
      - odd
    * - 4, 5, 6 and likewise 8 to 10, 12 to 14, 16 to 18
      - ``clk``
-     - 1,445 each
+     - 1,447 each
      - odd
    * - 7, 11, 15, 19
      - ``clk``
-     - 1,446 each
+     - 1,448 each
      - even (1,448)
 
-The block holds 7,044 scan flip-flops at the top and 5,781 in each
-partition, 30,168 in all, and all of them are on chains. Shift through all
+The block holds 7,044 scan flip-flops at the top and 5,789 in each
+partition, 30,200 in all, and all of them are on chains. Shift through all
 20 chains was simulated on the final netlists
 (``make scan-shift-part scan-shift-top SCAN_STAGE=final``). The hand-off
 gives the same table with port names in ``psc_top_scan_chains.txt``.
 
-The thinnest hold margin of the block, +2.7 ps at FF, is from ``scan_in[0]``
-to the first flip-flop of chain 0. With its minimum input delay of 0, the
-chip must not change ``scan_in[0]`` ahead of the block's mean register clock.
+The thinnest hold margin of the top's ports, +5.6 ps at FF, is from
+``m_axi_rdata[224]`` to its pin register. With the minimum input delay of
+0, the chip must not change an input ahead of the block's mean register
+clock.
 
 Supply and layers
 -----------------
@@ -554,8 +558,12 @@ pessimistic against sign-off.
 
 Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
 full activity, figures of the specification that are themselves estimates.
-On these figures the sustained workload draws 166.7 mW at TT in all, 31.2 mW
-in each partition (top sign-off).
+On these figures the sustained workload draws 99.6 mW at TT in all and
+20.4 mW in each partition (release 1.1, top and partition sign-off). The
+SRAMs are clocked only in the cycles in which they are accessed, and their
+models charge their clock energy on every edge whatever the chip enable,
+so most of the saving against release 1.0 (166.7 and 31.2 mW) rests on the
+models and would be smaller on real SRAMs.
 
 The partitions' timing views carry setup and hold arcs on ``scan_en``
 against ``clk``, since they are written with ``scan_en`` free. The top's own

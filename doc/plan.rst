@@ -70,7 +70,12 @@ both SRAM types (``psc_sram_256x128``, ``psc_sram_256x32``) are instantiated
 only through these wrappers. Data registers and SRAMs are clocked through
 gates, the registers that take a partition's input pins included, as
 `Clock gating`_ sets out. Scan chains never mix ``clk`` and ``pclk``
-registers, so no lockup latch is needed.
+registers, so no lockup latch is needed. The chains are stitched by place
+after the first global placement and stitched again once the clock tree
+stands, so that the flip-flops of one leaf of the tree follow one another.
+A chain keeps its flip-flops, its first and last flip-flop and its ports,
+and almost every scan path then joins two flip-flops on one leaf, which
+need no hold cell between them.
 
 Frame
 -----
@@ -504,32 +509,29 @@ the partitions counted apart.
      - As placed
    * - ``psc_part``, each of four
      - 22,000
-     - 16,108
-     - 23,420
+     - 16,144
+     - 19,839
    * - ``psc_top``
      - 14,000
-     - 20,321
-     - 28,187
+     - 20,254
+     - 26,393
    * - assembled
      - 102,000
-     - 84,753
-     - 121,867
+     - 84,830
+     - 105,749
 
-As placed, the assembled design has 121,867 cells and 24 SRAMs, 19% more
-than the estimate. Each partition comes within 7% of its estimate, and the
-rest of the difference is in the top.
+As placed, the assembled design has 105,749 cells and 24 SRAMs, 4% more
+than the estimate. Each partition comes 10% below its estimate, and the top
+is 89% above it.
 
-The counts were made by ``make cell-accounting`` on layouts built from the
-files of commit 4175fbd, the same layouts as that commit's sign-off run
-(``runs/closure_signoff.rst``). After synthesis counts the synthesized netlist. As
+The counts were made by ``make cell-accounting`` in the release 1.1 run of
+``make signoff`` (``runs/release_1_1.rst``). After synthesis counts the synthesized netlist. As
 placed counts the routed database after the ECO step, the last before fill,
 whose cells the final layout keeps. Tap and end cells are left out (2,936
 in the partition and 4,236 in the top). Each total equals that of the
-stage's own cell report. The counts precede the clock gating of
-`Clock gating`_. Synthesis of the gated RTL gives 16,144 cells in a
-partition, with 16 clock gates, 8 flip-flops and two OR gates more, and
-20,304 in the top, with 8 clock gates more. Layout takes out the leaf
-buffers of the SRAM clocks, four in each partition and eight in the top.
+stage's own cell report. The clock gating of `Clock gating`_ added 16 clock
+gates, 8 flip-flops and two OR gates to a partition and 8 clock gates to
+the top, against release 1.0's 16,108 and 20,321 cells after synthesis.
 
 A flip-flop or clock gate belongs to the unit whose instance contains it.
 Any other cell from synthesis belongs to the unit whose flip-flops, clock
@@ -560,61 +562,54 @@ Partition
      - 6
      - 2
    * - ``u_bank_array``
-     - 1,472
-     - 9
-     - 957
-     - 930
-     - 2,438
-     - 2,411
+     - 1,480
+     - 23
+     - 971
+     - 956
+     - 2,474
+     - 2,459
    * - ``u_extract``
      - 248
      - 4
-     - 2,129
-     - 2,129
-     - 2,381
-     - 2,381
+     - 2,130
+     - 2,124
+     - 2,382
+     - 2,376
    * - ``u_lane_coord``
      - 1,577
-     - 42
-     - 3,785
-     - 3,781
-     - 5,404
-     - 5,400
+     - 43
+     - 3,789
+     - 3,787
+     - 5,409
+     - 5,407
    * - ``u_return_buffer``
      - 2,210
-     - 17
-     - 1,547
-     - 1,515
-     - 3,774
-     - 3,742
+     - 18
+     - 1,544
+     - 1,526
+     - 3,772
+     - 3,754
    * - ``u_bilinear``
      - 273
      - 3
-     - 1,824
-     - 1,824
-     - 2,100
-     - 2,100
+     - 1,821
+     - 1,822
+     - 2,097
+     - 2,098
    * - shared logic
      - 0
      - 0
-     - 4
-     - 4
-     - 4
-     - 4
-   * - tie cells
-     - 0
-     - 0
-     - 1
-     - 38
-     - 1
-     - 38
+     - 3
+     - 3
+     - 3
+     - 3
    * - clock tree buffers
      - 0
      - 0
      - 0
-     - 239
+     - 302
      - 0
-     - 239
+     - 302
    * - port buffers
      - 0
      - 0
@@ -626,23 +621,30 @@ Partition
      - 0
      - 0
      - 0
-     - 1,141
+     - 1,173
      - 0
-     - 1,141
+     - 1,173
    * - hold cells
      - 0
      - 0
      - 0
-     - 4,999
+     - 1,264
      - 0
-     - 4,999
+     - 1,264
+   * - tie cells
+     - 0
+     - 0
+     - 1
+     - 38
+     - 1
+     - 38
    * - total
-     - 5,781
-     - 75
-     - 10,252
-     - 17,564
-     - 16,108
-     - 23,420
+     - 5,789
+     - 91
+     - 10,264
+     - 13,959
+     - 16,144
+     - 19,839
 
 .. list-table:: Storage of ``psc_part``
    :header-rows: 1
@@ -677,9 +679,10 @@ Partition
      - two carry-save stages and the pixel output register
      - the filter at one pixel per cycle
 
-The synthesized partition is 27% below its estimate, and layout adds 7,312
-cells to it, 4,999 of them hold cells. The six return-buffer entries above
-the 10 that the credit loop needs hold 720 flip-flops.
+The synthesized partition is 27% below its estimate, and layout adds 3,695
+cells to it, 1,264 of them hold cells (4,999 in release 1.0). The six
+return-buffer entries above the 10 that the credit loop needs hold 720
+flip-flops.
 
 Top
 ~~~
@@ -718,73 +721,115 @@ Top
    * - ``u_apb_regs``
      - 677
      - 11
-     - 796
      - 797
-     - 1,484
+     - 797
+     - 1,485
      - 1,485
    * - ``u_eye_intake``
      - 236
      - 5
-     - 264
-     - 264
-     - 505
-     - 505
+     - 266
+     - 266
+     - 507
+     - 507
    * - ``u_axi_read``
      - 838
      - 19
-     - 1,249
-     - 1,241
-     - 2,106
-     - 2,098
+     - 1,243
+     - 1,242
+     - 2,100
+     - 2,099
    * - ``u_mesh_store``
      - 100
-     - 4
-     - 402
-     - 398
-     - 506
-     - 502
+     - 12
+     - 403
+     - 399
+     - 515
+     - 511
    * - ``u_blender``
      - 378
      - 16
-     - 852
-     - 800
-     - 1,246
-     - 1,194
+     - 825
+     - 787
+     - 1,219
+     - 1,181
    * - ``u_tile_sched``
      - 979
      - 22
-     - 3,240
-     - 3,132
-     - 4,241
-     - 4,133
+     - 3,186
+     - 3,124
+     - 4,187
+     - 4,125
    * - ``u_coalescer``
      - 1,877
      - 136
      - 3,376
-     - 3,359
+     - 3,369
      - 5,389
-     - 5,372
+     - 5,382
    * - ``u_xbar``
      - 76
      - 0
      - 1,180
-     - 1,116
+     - 1,117
      - 1,256
-     - 1,192
+     - 1,193
    * - ``u_pixel_out``
      - 1,879
      - 65
-     - 1,580
-     - 1,578
-     - 3,524
-     - 3,522
+     - 1,589
+     - 1,588
+     - 3,533
+     - 3,532
    * - shared logic
      - 0
      - 0
-     - 22
-     - 22
-     - 22
-     - 22
+     - 21
+     - 21
+     - 21
+     - 21
+   * - partitions
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 605
+     - 0
+     - 605
+   * - port buffers
+     - 0
+     - 0
+     - 0
+     - 521
+     - 0
+     - 521
+   * - repair buffers and inverters
+     - 0
+     - 0
+     - 0
+     - 2,631
+     - 0
+     - 2,631
+   * - logic remapped by repair
+     - 0
+     - 0
+     - 0
+     - 175
+     - 0
+     - 175
+   * - hold cells
+     - 0
+     - 0
+     - 0
+     - 2,295
+     - 0
+     - 2,295
    * - tie cells
      - 0
      - 0
@@ -792,48 +837,13 @@ Top
      - 94
      - 2
      - 94
-   * - clock tree buffers
-     - 0
-     - 0
-     - 0
-     - 331
-     - 0
-     - 331
-   * - port buffers
-     - 0
-     - 0
-     - 0
-     - 522
-     - 0
-     - 522
-   * - repair buffers and inverters
-     - 0
-     - 0
-     - 0
-     - 2,552
-     - 0
-     - 2,552
-   * - logic remapped by repair
-     - 0
-     - 0
-     - 0
-     - 252
-     - 0
-     - 252
-   * - hold cells
-     - 0
-     - 0
-     - 0
-     - 4,375
-     - 0
-     - 4,375
    * - total
      - 7,044
-     - 278
-     - 12,999
-     - 20,865
-     - 20,321
-     - 28,187
+     - 286
+     - 12,924
+     - 19,063
+     - 20,254
+     - 26,393
 
 The eight mesh SRAMs are in ``u_mesh_store`` and are not counted as cells.
 
@@ -891,17 +901,17 @@ The eight mesh SRAMs are in ``u_mesh_store`` and are not counted as cells.
      - pixel credits, and ``pix_ready`` reaching only the output stage
        (`Output stage`_)
 
-The top is about twice its estimate of 14,000 cells for two reasons of
-about equal weight. First, synthesis already gives 20,321 cells, 6,321 above
-the estimate. About 4,000 of its 7,044 flip-flops are wide storage that the
+The top is almost twice its estimate of 14,000 cells for two reasons.
+First, synthesis already gives 20,254 cells, 6,254 above the estimate. About 4,000 of its 7,044 flip-flops are wide storage that the
 specification places at the top: the pixel queues with their input
 registers (1,560), the read master's pin register, skid entry and burst
 table (752), the handshake registers of configuration and status (514), the
 coordinate queues (448), the two tile descriptors (356), the fill register
 (256) and the latency counts (128). The coalescer and the tile scheduler
 add 6,600 logic cells of lane decode, conflict checks, write-buffer tracking
-and footprint arithmetic. Second, layout adds 7,866 cells, of which 4,375
-are hold cells and 2,552 repair buffers and inverters.
+and footprint arithmetic. Second, layout adds 6,139 cells, of which 2,295
+are hold cells (4,375 in release 1.0) and 2,631 repair buffers and
+inverters.
 
 Floorplan
 ---------
@@ -935,7 +945,7 @@ puts on another edge than its pattern.
    * - Item
      - Value
      - Derivation
-   * - partition cells
+   * - partition cells at RTL freeze
      - 16,108 after synthesis and 23,420 as placed (estimate 22,000),
        9,233 um2 placed with the banks
      - banks 5,618 um2, cells 2,812 um2, scan flops 421 um2, taps, port
@@ -957,7 +967,7 @@ puts on another edge than its pattern.
    * - north-south arm
      - 60.25 um
      - the die less two partition widths
-   * - top cells
+   * - top cells at RTL freeze
      - 20,321 after synthesis and 28,187 as placed (estimate 14,000)
      - 25% of the arms' rows at placement, counts by unit in `Sizes`_
 
@@ -1446,7 +1456,8 @@ cycles, which moves a partition's figure by at most 0.2 mW.
      - 101.69
 
 Both figures meet their limits, a partition by 6.1 mW and the assembled
-design by 33.3 mW. The items are rounded, and the totals are those of the
+design by 33.3 mW. The sign-off of the gated layouts (release 1.1) gives
+20.4 mW for a partition and 99.6 mW for the assembled design. The items are rounded, and the totals are those of the
 unrounded sums.
 
 The saving rests on the SRAM models. Their Liberty views charge 1.345 pJ on

@@ -24,3 +24,11 @@ names the run record of that checkout's ``make signoff``.
        placed anew on them. The integration notes list what the top's
        models leave out. Mutant 101 is proved equal to the lane on every
        output, and the release bars of the sign-off pass at both levels.
+   * - 1.1
+     - 99087e5
+     - :doc:`release_1_1`
+     - The partition's port capture registers and every SRAM are clocked
+       through gates, and workload power falls to 20.4 mW a partition and
+       99.6 mW assembled. Hold cells fall to 1,264 a partition and 2,295 at
+       the top, which stays over its target of 2,190. The pins are placed
+       from the committed pin tables.

@@ -446,3 +446,13 @@ the arms.
      - 0 (router)
      - not read
      - :doc:`hold_cells_data_inputs`
+   * - release 1.1: ``make signoff`` and the hand-off set from a clean checkout of commit 99087e5
+     - gated RTL
+     - GDS, sign-off of both levels, SIGNOFF PASS, 15 of 16 steps (hold cells of the top over target)
+     - 30.1 (partition), 34.0 (top)
+     - 0
+     - 3.8 (partition), 5.6 (top)
+     - not read
+     - 0
+     - 4,456 (top)
+     - :doc:`release_1_1`

@@ -9,18 +9,18 @@ psc_part,bench_pixels_per_cycle,3.398
 psc_part,bench_read_latency_cycles,6
 psc_part,bench_workload_end_ns,18220.9
 psc_part,bench_workload_start_ns,1076.9
-psc_part,cell_area_um2,4024.34
+psc_part,cell_area_um2,3762.63
 psc_part,core_area_um2,17442.8
 psc_part,die_area_um2,18020.4
 psc_part,excepted_endpoints,0
 psc_part,exceptions,1
-psc_part,hold_slack_ns,0.004575
+psc_part,hold_slack_ns,0.003809
 psc_part,period_ns,0.888888
-psc_part,power_mw,31.2469
-psc_part,setup_slack_ns,0.032316
-psc_part,synth_cells,16108
-psc_part,timed_endpoints,30758
-psc_part,wire_length_um,211086
+psc_part,power_mw,20.4257
+psc_part,setup_slack_ns,0.030138
+psc_part,synth_cells,16144
+psc_part,timed_endpoints,30846
+psc_part,wire_length_um,220397
 psc_top,bench_cycles,19288
 psc_top,bench_fill_beats_per_tile,224.9
 psc_top,bench_mean_footprint_height,39
@@ -31,16 +31,16 @@ psc_top,bench_pixels_per_cycle,3.398
 psc_top,bench_read_latency_cycles,6
 psc_top,bench_workload_end_ns,18220.9
 psc_top,bench_workload_start_ns,1076.9
-psc_top,cell_area_um2,4617.44
+psc_top,cell_area_um2,4455.49
 psc_top,core_area_um2,93415.8
 psc_top,die_area_um2,93415.8
-psc_top,excepted_endpoints,15708
+psc_top,excepted_endpoints,15724
 psc_top,exceptions,13
-psc_top,hold_slack_ns,0.002388
+psc_top,hold_slack_ns,0.005587
 psc_top,max_delays_ns,10.8889
 psc_top,period_ns,0.888888
-psc_top,power_mw,166.752
-psc_top,setup_slack_ns,0.048828
-psc_top,synth_cells,20321
-psc_top,timed_endpoints,42300
-psc_top,wire_length_um,409066
+psc_top,power_mw,99.6246
+psc_top,setup_slack_ns,0.033979
+psc_top,synth_cells,20254
+psc_top,timed_endpoints,42324
+psc_top,wire_length_um,424521
