@@ -132,8 +132,9 @@ above its target of 2,190 (``signoff/pending``).
 Gate enables and SRAM timing
 ----------------------------
 
-A timing session on the release 1.1 partition layout with the flow's own
-parasitics (not kept) gave these worst slacks, which the sign-off's setup
+A timing session (not kept) on the partition layout of this commit, built
+in the working tree and equal to the release run's, with the flow's own
+parasitics, gave these worst slacks, which the sign-off's setup
 and hold checks cover in every mode and corner:
 
 .. list-table::
