@@ -218,8 +218,10 @@ proc read_constraints_after_tree {} {
 # registers are repaired to the margin. Paths from inputs are repaired to their own margin, or
 # left as they are where none is given, because their minimum input delay of 0 already leaves
 # out the clock-to-output of the top's register, and their window between hold at the fast
-# corner and setup at the slow one is only a few picoseconds wide. A pass runs only where some end misses its margin, because the repair
-# also pads ends that meet hold narrowly, which costs the port paths setup.
+# corner and setup at the slow one is only a few picoseconds wide. A pass runs only where some
+# end misses its margin, because the repair also pads ends that meet hold narrowly, which costs
+# the port paths setup. With pad_met_ends 0 the pass between registers leaves those ends as they
+# are too, where the router's own procedure allows it.
 proc worst_hold_slack {} {
     set worst ""
     foreach path [find_timing_paths -path_delay min -group_path_count 1] {
@@ -229,7 +231,7 @@ proc worst_hold_slack {} {
     return $worst
 }
 
-proc repair_hold {margin input_margin} {
+proc repair_hold {margin input_margin {pad_met_ends 1}} {
     unset_dont_use $::env(HOLD_CELLS)
     foreach mode {func shift} {
         set_mode $mode
@@ -239,7 +241,11 @@ proc repair_hold {margin input_margin} {
     set worst [worst_hold_slack]
     puts "worst hold slack between registers: $worst"
     if {$worst ne "" && $worst < $margin} {
-        repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+        if {!$pad_met_ends && [llength [info commands repair_missed_hold]]} {
+            repair_missed_hold $margin 40
+        } else {
+            repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+        }
     }
     foreach mode {func shift} {
         set_mode $mode

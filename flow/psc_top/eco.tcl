@@ -61,7 +61,7 @@ if {$setup < 0 || $hold < 0 || $limit_violations} {
     global_route -start_incremental
     if {$limit_violations} { repair_design }
     if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin }
-    repair_hold $hold_margin $input_hold_margin
+    repair_hold $hold_margin $input_hold_margin 0
 
     # only new and resized cells move
     foreach inst [$block getInsts] {

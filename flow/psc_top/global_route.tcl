@@ -26,7 +26,10 @@ set hold_margin 4
 set input_hold_margin 3
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $input_hold_margin
+# Ends that already meet the margin on the global routes get no padding: padded, 34 ends under
+# the margin took 1,362 hold cells here, and 988 cells of the routed top sat on ends that kept
+# 8 ps or more of hold slack without them (make hold-census).
+repair_hold $hold_margin $input_hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
 check_placement -verbose
