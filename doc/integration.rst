@@ -486,8 +486,12 @@ Sign-off times each corner in a session of its own, in which the
 constraints take the register nearest the mean arrival of that corner, and
 that is another register at SS than at FF. Each file serves both corners
 with one register per clock, the one whose early and late arrivals at SS
-and at FF come closest to those of the two corners' own registers. The
-header of the file names it with its distance from them.
+and at FF come closest to those of the two corners' own registers. Those
+two are read from the SDC that sign-off ran at each corner, not chosen
+again: sign-off's timer counts the SRAMs' and partitions' clock pins into
+the mean, and the midpoints of registers near the mean lie hundredths of a
+picosecond apart while their late arrivals differ by up to a picosecond.
+The header of the file names the register with its distance from them.
 
 Each file is then read in a fresh OpenSTA session with the set's netlist,
 SPEF and views and the kit's Liberty of the corner, and for the top also

@@ -63,16 +63,23 @@ $(HANDOFF_SPEF)/psc_top.spef: $(TOP)/final.odb $(PART_VIEW_LEF) flow/common/extr
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_WORK)/constraints
 
-# $(call handoff_sdc_env,MODE,SDC,OUT,SPEF)
-handoff_sdc_env = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_PARASITICS=$(4)
+# The reference pins come from the SDC that the level's sign-off ran in the mode at SS and FF.
+# $(call signoff_sdc,LEVEL,MODE,CORNER)
+signoff_sdc = $(BUILD)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
 
-$(HANDOFF_SDC)/psc_part_%.sdc: $(PART)/final.odb $(HANDOFF_SPEF)/psc_part.spef scripts/handoff_constraints.tcl $(PART_SDC)
+# $(call handoff_sdc_env,MODE,SDC,OUT,SPEF,LEVEL)
+handoff_sdc_env = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_PARASITICS=$(4) \
+    HANDOFF_SIGNOFF_SDC_SLOW=$(call signoff_sdc,$(5),$(1),SS) HANDOFF_SIGNOFF_SDC_FAST=$(call signoff_sdc,$(5),$(1),FF)
+
+$(HANDOFF_SDC)/psc_part_%.sdc: $(PART)/final.odb $(HANDOFF_SPEF)/psc_part.spef scripts/handoff_constraints.tcl $(PART_SDC) \
+    $(call signoff_sdc,psc_part,%,SS) $(call signoff_sdc,psc_part,%,FF)
 	$(call logged,$(HANDOFF_SDC)/psc_part_$*.log,$(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_sdc_env,$*,constraints/psc_part_$*.sdc,$@,$(HANDOFF_SPEF)/psc_part.spef) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
+	    $(call handoff_sdc_env,$*,constraints/psc_part_$*.sdc,$@,$(HANDOFF_SPEF)/psc_part.spef,psc_part) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
 
-$(HANDOFF_SDC)/psc_top_%.sdc: $(TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST)
+$(HANDOFF_SDC)/psc_top_%.sdc: $(TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST) \
+    $(call signoff_sdc,psc_top,%,SS) $(call signoff_sdc,psc_top,%,FF)
 	$(call logged,$(HANDOFF_SDC)/psc_top_$*.log,$(top_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
-	    $(call handoff_sdc_env,$*,constraints/psc_top/$*.sdc,$@,$(HANDOFF_SPEF)/psc_top.spef) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
+	    $(call handoff_sdc_env,$*,constraints/psc_top/$*.sdc,$@,$(HANDOFF_SPEF)/psc_top.spef,psc_top) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
 
 .PHONY: handoff-constraints
 handoff-constraints: $(foreach level,psc_part psc_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(level)_$(mode).sdc))
@@ -194,14 +201,28 @@ handoff-constraints-fails: $(HANDOFF_SDC)/psc_part_func.sdc $(PART)/final.odb te
 	$(call handoff_sdc_bad_case,time_unit,time_unit.sdc gives 1 warnings$(comma) 0 of them on objects not found)
 	@echo "hand-off constraints writer, bad case no_reason: log in $(HANDOFF_SDC_BAD)/no_reason.log"
 	@if $(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_sdc_env,func,tests/cases/handoff_no_reason.sdc,$(HANDOFF_SDC_BAD)/no_reason.sdc,$(PART)/final.spef) \
+	    $(call handoff_sdc_env,func,tests/cases/handoff_no_reason.sdc,$(HANDOFF_SDC_BAD)/no_reason.sdc,$(PART)/final.spef,psc_part) \
 	    $(LAYOUT_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_SDC_BAD)/no_reason.log 2>&1; then \
 	    echo "the hand-off constraints writer passed an exception without a reason"; exit 1; fi
 	@grep -q "^hand-off constraints: FAIL: .*handoff_no_reason.sdc:[0-9]*: set_false_path has no reason" $(HANDOFF_SDC_BAD)/no_reason.log || \
 	    { tail -5 $(HANDOFF_SDC_BAD)/no_reason.log; echo "the writer failed the bad case no_reason, but not for its own reason"; exit 1; }
 	@grep "^hand-off constraints: FAIL" $(HANDOFF_SDC_BAD)/no_reason.log
 	@test ! -e $(HANDOFF_SDC_BAD)/no_reason.sdc || { echo "the writer left a file behind on the bad case no_reason"; exit 1; }
-	@echo "the hand-off constraints check and writer reject all four bad cases, as they must"
+	@echo "hand-off constraints writer, bad case two_references: log in $(HANDOFF_SDC_BAD)/two_references.log"
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_no_such_register\/CLK}]/' \
+	    $(call signoff_sdc,psc_part,func,SS) > $(HANDOFF_SDC_BAD)/two_references_signoff.sdc
+	@if cmp -s $(call signoff_sdc,psc_part,func,SS) $(HANDOFF_SDC_BAD)/two_references_signoff.sdc; then \
+	    echo "the bad case two_references is the good file"; exit 1; fi
+	@if $(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
+	    $(call handoff_sdc_env,func,constraints/psc_part_func.sdc,$(HANDOFF_SDC_BAD)/two_references.sdc,$(HANDOFF_SPEF)/psc_part.spef,psc_part) \
+	    HANDOFF_SIGNOFF_SDC_SLOW=$(HANDOFF_SDC_BAD)/two_references_signoff.sdc \
+	    $(LAYOUT_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_SDC_BAD)/two_references.log 2>&1; then \
+	    echo "the hand-off constraints writer took a sign-off SDC with two reference pins of one clock"; exit 1; fi
+	@grep -q "^hand-off constraints: FAIL: two_references_signoff.sdc gives clk 2 reference pins" $(HANDOFF_SDC_BAD)/two_references.log || \
+	    { tail -5 $(HANDOFF_SDC_BAD)/two_references.log; echo "the writer failed the bad case two_references, but not for its own reason"; exit 1; }
+	@grep "^hand-off constraints: FAIL" $(HANDOFF_SDC_BAD)/two_references.log
+	@test ! -e $(HANDOFF_SDC_BAD)/two_references.sdc || { echo "the writer left a file behind on the bad case two_references"; exit 1; }
+	@echo "the hand-off constraints check and writer reject all five bad cases, as they must"
 
 # A set of placeholders with one named file left out and one empty must fail the check on
 # exactly those two.
