@@ -456,3 +456,13 @@ the arms.
      - 0
      - 4,456 (top)
      - :doc:`release_1_1`
+   * - top hold repair at global route and in the ECO leaves ends that meet the margin unpadded; 977 hold cells at the top
+     - gated RTL
+     - GDS, sign-off ``slack``, ``electrical``, ``power`` of the top
+     - +35.2 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - not read
+     - 0 (router)
+     - 4,370 (top)
+     - :doc:`hold_cells_top_padding`
