@@ -31,16 +31,16 @@ psc_top,bench_pixels_per_cycle,3.398
 psc_top,bench_read_latency_cycles,6
 psc_top,bench_workload_end_ns,18220.9
 psc_top,bench_workload_start_ns,1076.9
-psc_top,cell_area_um2,4455.49
+psc_top,cell_area_um2,4369.87
 psc_top,core_area_um2,93415.8
 psc_top,die_area_um2,93415.8
 psc_top,excepted_endpoints,15724
 psc_top,exceptions,13
-psc_top,hold_slack_ns,0.005587
+psc_top,hold_slack_ns,0.005732
 psc_top,max_delays_ns,10.8889
 psc_top,period_ns,0.888888
-psc_top,power_mw,99.6246
-psc_top,setup_slack_ns,0.033979
+psc_top,power_mw,99.5406
+psc_top,setup_slack_ns,0.035191
 psc_top,synth_cells,20254
 psc_top,timed_endpoints,42324
-psc_top,wire_length_um,424521
+psc_top,wire_length_um,423410
