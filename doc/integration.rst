@@ -54,31 +54,31 @@ below are in ``func``, with the clock driver above, from
      - Partition registers, mean
      - Offset from the top's mean
    * - SS
-     - 400.5
-     - 141.6 to 166.1
+     - 400.3
+     - 141.8 to 166.4
      - 234.4 to 234.7
-     - 386.0 to 390.7
-     - -14.5 to -9.8
+     - 386.2 to 391.0
+     - -14.2 to -9.3
    * - TT
-     - 306.4
-     - 110.3 to 128.3
-     - 182.6 to 182.8
-     - 300.5 to 303.5
-     - -5.9 to -2.9
+     - 306.3
+     - 110.5 to 128.6
+     - 182.6 to 182.9
+     - 300.7 to 303.7
+     - -5.6 to -2.5
    * - FF
-     - 254.8
-     - 93.0 to 107.4
+     - 254.6
+     - 93.2 to 107.7
      - 155.6 to 155.8
-     - 254.9 to 256.9
-     - +0.1 to +2.1
+     - 255.0 to 257.1
+     - +0.4 to +2.4
 
-The figures are those of release 1.1, whose partition tree hangs its
+The figures are those of release 1.1.1, whose partition tree hangs its
 registers behind two added root buffers so that the banks take their clock
 ahead of them. The partition's timing views give its tree as 193.3 ps at
 SS, 41.4 ps less than measured in place, and the top's tree, balanced to the
-views, clocks the partition registers 9.8 to 14.5 ps ahead of its own at
-SS. ``pclk`` reaches the APB registers 113.0 to
-140.3 ps after its pin at SS (``make top``, final clock report).
+views, clocks the partition registers 9.3 to 14.2 ps ahead of its own at
+SS. ``pclk`` reaches its registers 128.0 to 156.0 ps after its pin at SS,
+earliest and latest (``make top``, final clock report of the same run).
 
 Resets
 ------
@@ -289,9 +289,9 @@ compositor's budget leaves ``pix_ready`` 282 ps inside the block, and it
 drives only the output stage.
 
 Flat timing of both levels (``make flat-timing`` on ``build/psc_part`` and
-``build/psc_top``, release 1.1) left +223.8 ps on the worst path into a
-partition and +295.3 ps on the crossbar hop at SS, with setup +34.7 ps at SS
-and hold +16.0 ps at SS and +5.6 ps at FF over the whole design.
+``build/psc_top``, release 1.1.1) left +226.6 ps on the worst path into a
+partition and +297.3 ps on the crossbar hop at SS, with setup +34.4 ps at SS
+and hold +16.1 ps at SS and +5.8 ps at FF over the whole design.
 
 Scan
 ----
@@ -562,8 +562,8 @@ pessimistic against sign-off.
 
 Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
 full activity, figures of the specification that are themselves estimates.
-On these figures the sustained workload draws 99.6 mW at TT in all and
-20.4 mW in each partition (release 1.1, top and partition sign-off). The
+On these figures the sustained workload draws 99.5 mW at TT in all and
+20.4 mW in each partition (release 1.1.1, top and partition sign-off). The
 SRAMs are clocked only in the cycles in which they are accessed, and their
 models charge their clock energy on every edge whatever the chip enable,
 so most of the saving against release 1.0 (166.7 and 31.2 mW) rests on the

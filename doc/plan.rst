@@ -514,18 +514,18 @@ the partitions counted apart.
    * - ``psc_top``
      - 14,000
      - 20,254
-     - 26,393
+     - 25,075
    * - assembled
      - 102,000
      - 84,830
-     - 105,749
+     - 104,431
 
-As placed, the assembled design has 105,749 cells and 24 SRAMs, 4% more
+As placed, the assembled design has 104,431 cells and 24 SRAMs, 2% more
 than the estimate. Each partition comes 10% below its estimate, and the top
-is 89% above it.
+is 79% above it.
 
-The counts were made by ``make cell-accounting`` in the release 1.1 run of
-``make signoff`` (``runs/release_1_1.rst``). After synthesis counts the synthesized netlist. As
+The counts were made by ``make cell-accounting`` in the release 1.1.1 run
+of ``make signoff`` (``runs/release_1_1_1.rst``). After synthesis counts the synthesized netlist. As
 placed counts the routed database after the ECO step, the last before fill,
 whose cells the final layout keeps. Tap and end cells are left out (2,936
 in the partition and 4,236 in the top). Each total equals that of the
@@ -827,9 +827,9 @@ Top
      - 0
      - 0
      - 0
-     - 2,295
+     - 977
      - 0
-     - 2,295
+     - 977
    * - tie cells
      - 0
      - 0
@@ -841,9 +841,9 @@ Top
      - 7,044
      - 286
      - 12,924
-     - 19,063
+     - 17,745
      - 20,254
-     - 26,393
+     - 25,075
 
 The eight mesh SRAMs are in ``u_mesh_store`` and are not counted as cells.
 
@@ -909,7 +909,7 @@ table (752), the handshake registers of configuration and status (514), the
 coordinate queues (448), the two tile descriptors (356), the fill register
 (256) and the latency counts (128). The coalescer and the tile scheduler
 add 6,600 logic cells of lane decode, conflict checks, write-buffer tracking
-and footprint arithmetic. Second, layout adds 6,139 cells, of which 2,295
+and footprint arithmetic. Second, layout adds 4,821 cells, of which 977
 are hold cells (4,375 in release 1.0) and 2,631 repair buffers and
 inverters.
 
@@ -1456,8 +1456,9 @@ cycles, which moves a partition's figure by at most 0.2 mW.
      - 101.69
 
 Both figures meet their limits, a partition by 6.1 mW and the assembled
-design by 33.3 mW. The sign-off of the gated layouts (release 1.1) gives
-20.4 mW for a partition and 99.6 mW for the assembled design. The items are rounded, and the totals are those of the
+design by 33.3 mW. The sign-off of the gated layouts gives 20.4 mW for a
+partition and 99.6 mW for the assembled design in release 1.1, and 20.4
+and 99.5 mW in release 1.1.1, whose top has fewer hold cells. The items are rounded, and the totals are those of the
 unrounded sums.
 
 The saving rests on the SRAM models. Their Liberty views charge 1.345 pJ on

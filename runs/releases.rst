@@ -32,3 +32,11 @@ names the run record of that checkout's ``make signoff``.
        99.6 mW assembled. Hold cells fall to 1,264 a partition and 2,295 at
        the top, which stays over its target of 2,190. The pins are placed
        from the committed pin tables.
+   * - 1.1.1
+     - 9d885d1
+     - :doc:`release_1_1_1`
+     - The top's hold repair leaves ends that meet the margin unpadded, and
+       its hold cells fall to 977, within the target. The hand-off
+       constraints take sign-off's reference registers, and every figure
+       of their check lies within 0.22 ps of sign-off's. Both open items
+       of release 1.1 close.

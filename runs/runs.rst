@@ -466,3 +466,13 @@ the arms.
      - 0 (router)
      - 4,370 (top)
      - :doc:`hold_cells_top_padding`
+   * - release 1.1.1: ``make signoff`` and the hand-off set from a clean checkout of commit 189d2dc
+     - gated RTL
+     - GDS, sign-off of both levels, SIGNOFF PASS, 15 of 15 steps
+     - 30.1 (partition), 35.2 (top)
+     - 0
+     - 3.8 (partition), 5.7 (top)
+     - not read
+     - 0
+     - 4,370 (top)
+     - :doc:`release_1_1_1`
