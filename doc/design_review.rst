@@ -7,7 +7,10 @@ A second read of the plan added cases C1 to C4, and a read of the port
 budgets and the ungated port registers added D1 and D2. The clock gating of
 the port capture registers and the SRAMs in release 1.1 was read the same
 way, from the requirements and the changed sections of the specification,
-and added E1 to E6. Each row gives the
+and added E1 to E6. The ``ERROR`` register of release 1.2 and its ECO on the
+routed top were read from the requirements, the changed sections of the
+interface and the ECO section of the specification, and added G1 to G14.
+Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -268,3 +271,113 @@ and the test or run that covers it. Bench runs are named by their
      - low
      - Corrected in the specification.
      - not applicable
+   * - G1
+     - Nothing checks the new scan paths: equivalence holds ``scan_en`` at
+       0 and the frozen table keeps neither the netlist nor the logic, so a
+       new flip-flop left out of its chain, or a successor left on the old
+       net, passes every listed check.
+     - serious
+     - The ECO rewrites the chain record with the new flip-flops in place,
+       and the scan shift simulation runs on the ECO's final netlist through
+       all 20 chains with their new lengths.
+     - ``make SCAN_STAGE=final scan-shift-top`` on the ECO's top, a step of
+       ``make signoff``
+   * - G2
+     - The project's own checks (flat timing, clock slew, four-state run,
+       latency on the routed netlist, cell accounting) were not planned on
+       the changed top.
+     - medium
+     - Every project check takes the signed top, which is the ECO's, and
+       its patched RTL and bench.
+     - the steps of ``make signoff``
+   * - G3
+     - The nearest leaf takes every new flip-flop of its clock, so one leaf
+       of 13 sinks would get 16 more and clock its own sinks 10.5 ps later.
+     - medium
+     - A leaf takes new flip-flops up to a quarter of its own count, only
+       leaves under the flip-flop's own gate or root are taken, and the
+       clock arrival at every released clock pin is compared before and
+       after.
+     - the ECO stage's clock arrival report; sign-off ``clocks`` and
+       ``slack``
+   * - G4
+     - A new holding register placed at the mean of its data pins lands far
+       from its clock gate's leaves.
+     - medium
+     - The clock pin counts in the mean of each new flip-flop's pins.
+     - positions and leaf distances in the ECO stage's report
+   * - G5
+     - The frozen check compares the clock tree's cells, places and sinks,
+       not its wires, so the router can move released clock wires unseen.
+     - medium
+     - The ECO stage lists every released net whose wires moved and the
+       change of clock arrival at every released clock pin; sign-off timing
+       judges the result.
+     - the ECO stage's moved-wire and clock arrival reports
+   * - G6
+     - A bus or pattern in the exceptions covers released flip-flops too,
+       and a list of removed cells taken from the ECO's own log excuses
+       whatever it removed.
+     - medium
+     - The exceptions name each cell. An own check, independent of the
+       ECO stage, finds the removed cells from the released and the changed
+       netlist, shows that each lay only in the fan-in of a changed end
+       point, and requires the configuration to list exactly these cells
+       and the new flip-flops.
+     - ``make eco-checks eco-checks-fails``
+   * - G7
+     - The frame start and an error's cycle are not visible at the ports,
+       so the top bench can't tell which side of a frame start an error
+       fell.
+     - medium
+     - The interface defines an error's cycle as one ``clk`` cycle after
+       its handshake. The unit bench of the AXI read master drives the
+       frame start at its ports and sweeps an error of each kind across it.
+     - unit bench ``psc_axi_read_tb`` in ``make eco-bench``
+   * - G8
+     - A stray beat was not defined: when a burst is outstanding, whether a
+       stray beat is checked for ``rlast``, and whether its data is used.
+     - medium
+     - The interface defines outstanding bursts by their length, and a
+       stray beat as taken, dropped and not checked.
+     - ``error`` and the unit bench
+   * - G9
+     - ``ERROR`` describes the beats from the last frame start, not the
+       current or last frame, and a read of ``STATUS`` and one of ``ERROR``
+       can see different copies.
+     - low
+     - The interface says both.
+     - ``error``, which reads ``STATUS``, ``ERROR`` and ``STATUS`` while a
+       frame runs
+   * - G10
+     - Copied cones load released register outputs and input ports; a port
+       that drives more than its buffer would fail the port rule.
+     - low
+     - Inputs are read behind their port buffers, and the ECO repairs only
+       new and touched nets.
+     - sign-off ``electrical`` and ``slack`` on the ECO's top
+   * - G11
+     - Swapping the new flip-flops to scan flip-flops after legalization
+       would widen them among locked cells.
+     - low
+     - The scan twins are created before placement.
+     - the ECO stage's placement check
+   * - G12
+     - A stray beat sets ``AXI_ERROR`` in the RTL, which the specification
+       of release 1.1.1 did not say.
+     - low
+     - The interface now says so. The flag's function is unchanged, and
+       the change list does not name its register.
+     - sign-off ``equiv`` on the ECO's top
+   * - G13
+     - Saturation needs 65,536 error beats, more than a top-level frame.
+     - low
+     - The unit bench sends 65,534, 65,535 and 65,538 stray beats.
+     - unit bench ``psc_axi_read_tb``, and the bad case in which
+       ``COUNT`` wraps (``make eco-bench-fails``)
+   * - G14
+     - The ECO starts from a rebuild of the released top, and nothing shows
+       that the rebuild is the released database.
+     - low
+     - The record run compares the rebuilt final DEF with release 1.1.1's.
+     - the release 1.2 record

@@ -98,7 +98,7 @@ Memory fabric (AXI4 read master)
    * - ``m_axi_rid``
      - in
      - 4
-     - must be 0; any other value is an error response
+     - must be 0; any other value is an error, recorded in ``ERROR.ID``
    * - ``m_axi_rdata``
      - in
      - 256
@@ -106,17 +106,24 @@ Memory fabric (AXI4 read master)
    * - ``m_axi_rresp``
      - in
      - 2
-     - any value other than OKAY sets ``STATUS.AXI_ERROR``
+     - any value other than OKAY sets ``STATUS.AXI_ERROR`` and is recorded
+       in ``ERROR.RESP``
    * - ``m_axi_rlast``
      - in
      - 1
      - a ``rlast`` that does not match the burst's length sets
-       ``STATUS.AXI_ERROR``
+       ``STATUS.AXI_ERROR`` and ``ERROR.LAST``
 
 Bursts use one ID and return in order. At most 16 bursts are outstanding.
-A burst never crosses a 4 KB boundary. The data of a beat with an error is
-used as delivered. ``m_axi_arvalid`` stays high until the address is taken,
-and ``m_axi_rready`` depends only on registered state.
+A burst is outstanding from its address handshake until the handshake of
+its last beat, counted by its length, whatever ``m_axi_rlast`` says. Each
+beat belongs to the oldest outstanding burst. A burst never crosses a 4 KB
+boundary. The data of a beat with an error response, a wrong ID or a wrong
+``m_axi_rlast`` is used as delivered. A beat that arrives with no burst
+outstanding (a stray beat) is taken and dropped, and its ``m_axi_rresp``,
+``m_axi_rid`` and ``m_axi_rlast`` are not checked. ``m_axi_arvalid`` stays
+high until the address is taken, and ``m_axi_rready`` depends only on
+registered state, so it can be high with no burst outstanding.
 
 Eye position
 ~~~~~~~~~~~~
@@ -224,8 +231,8 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - ``ID``
      - 31:0
      - RO
-     - 0x5053_4301
-     - identification
+     - 0x5053_4302
+     - identification (0x5053_4301 in release 1.1.1 and earlier)
    * - 0x04
      - ``CTRL``
      - 0 ``START``
@@ -268,7 +275,8 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - 4 ``AXI_ERROR``
      - RO
      - 0
-     - a read of the current or last frame had an error response
+     - a read data beat of the current or last frame had an error that
+       ``ERROR`` records
    * -
      -
      - 5 ``OVERSIZE``
@@ -317,6 +325,42 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - RW
      - 0
      - eye grid points per axis, taken as 2 to 16
+   * - 0x24
+     - ``ERROR``
+     - 15:0 ``COUNT``
+     - RO
+     - 0
+     - read data beats of the current or last frame that had an error of
+       any kind below, saturating at 65,535; a beat with several errors
+       counts once
+   * -
+     -
+     - 17:16 ``RESP``
+     - RO
+     - 0
+     - the ``m_axi_rresp`` of the first beat of the current or last frame
+       whose response was not OKAY, 0 while there is none
+   * -
+     -
+     - 18 ``ID``
+     - RO
+     - 0
+     - a beat of the current or last frame had an ``m_axi_rid`` other
+       than 0
+   * -
+     -
+     - 19 ``LAST``
+     - RO
+     - 0
+     - an ``m_axi_rlast`` of the current or last frame did not match its
+       burst's length
+   * -
+     -
+     - 20 ``STRAY``
+     - RO
+     - 0
+     - a beat of the current or last frame arrived with no burst
+       outstanding
    * - 0x30 to 0x3C
      - ``LATENCY0`` to ``LATENCY3``
      - 8 *j* + 7 to 8 *j*
@@ -326,10 +370,17 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
        0 until measured
 
 The ``clk``-domain fields of ``STATUS`` (``BUSY``, ``AXI_ERROR``,
-``OVERSIZE``, ``FRAMES``) and the ``LATENCY`` registers are copies that the
-status handshake renews every few ``pclk`` cycles, and return to 0 after
-``rst_n`` only once the handshake has run. ``AXI_ERROR`` and ``OVERSIZE``
-clear at each frame start. A configuration write takes effect at the next
+``OVERSIZE``, ``FRAMES``), the fields of ``ERROR`` and the ``LATENCY``
+registers are copies that the status handshake renews every few ``pclk``
+cycles, and return to 0 after ``rst_n`` only once the handshake has run. All
+of them are taken in one ``clk`` cycle, so every copy holds ``AXI_ERROR`` = 1
+exactly when ``ERROR.COUNT`` is not 0. ``AXI_ERROR``, ``OVERSIZE`` and
+``ERROR`` clear at each frame start, so they describe the beats from the
+last frame start on. A beat's error is taken one ``clk`` cycle after its
+handshake. An error taken in the cycle in which a frame starts belongs to
+the new frame, so it sets ``AXI_ERROR``, gives a ``COUNT`` of 1 and sets its
+own ``ERROR`` field. Two reads (``STATUS`` and then ``ERROR``) can return
+different copies, so only the fields of one read are consistent. A configuration write takes effect at the next
 frame start, so writes during a frame never change it.
 
 Partition
@@ -601,7 +652,12 @@ Where requests meet
    * - an eye update in the frame-start cycle
      - applies to the next frame
    * - an AXI error response
-     - the data is used as delivered, ``STATUS.AXI_ERROR`` is set, and the
-       frame runs to its end
+     - the data is used as delivered, ``STATUS.AXI_ERROR`` is set, ``ERROR``
+       records it, and the frame runs to its end
+   * - a read data beat with no burst outstanding
+     - the beat is taken and dropped, ``STATUS.AXI_ERROR`` and
+       ``ERROR.STRAY`` are set, and ``ERROR.COUNT`` counts it
+   * - an AXI error in the frame-start cycle
+     - counts in the new frame
    * - mesh writes and blender reads on one mesh SRAM
      - the blender reads first; the write waits

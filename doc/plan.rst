@@ -1501,3 +1501,99 @@ outline. The clock gating of `Clock gating`_ is such a change, for item D2
 of :doc:`design_review` and the power limits of `Workload power`_. It keeps
 the outline, the ports, the pin assignment and the cycle timing at every
 port.
+
+Error register ECO
+------------------
+
+Release 1.2 adds the ``ERROR`` register and the identification value
+0x5053_4302 of the interface as a functional ECO on the routed top of
+release 1.1.1. The partition, the ports, the pin assignment, the outline of
+both levels, the placement of every existing cell and the clock tree stay as
+released, and every target of this specification still holds.
+
+The RTL and the testbench of release 1.1.1 are not edited. The change is
+kept as two patches, one for the RTL and one for the testbench and its
+reference model, which the build applies to copies of both. The released
+top database is therefore still rebuilt from the repository's RTL and layout
+scripts, and the ECO starts from it.
+
+Logic change
+~~~~~~~~~~~~
+
+``psc_axi_read`` already separates the causes that it folds into the error
+flag. It keeps them in 21 new ``clk`` registers beside that flag, with its
+reset and its frame-start precedence: a frame start loads the values of the
+cycle's own error, and any other cycle adds to them. The status word that
+the handshake carries gains these 21 bits above its existing fields, so
+every existing bit of the holding and copy registers keeps its index and
+its name. The new bits share the existing clock gates of the holding and
+copy registers, and cross under the existing ``qualified`` entry of the
+status. The read data register takes the new word at 0x24 and the new
+identification value, and the slave error register takes the new word as
+read-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Clock
+     - Change
+   * - ``u_axi_read.error_*``
+     - 21
+     - ``clk``
+     - new
+   * - ``u_apb_regs.status_hold``, bits 167 to 147
+     - 21
+     - ``clk``, gated
+     - new
+   * - ``u_apb_regs.status_copy``, bits 167 to 147
+     - 21
+     - ``pclk``, gated
+     - new
+   * - ``u_apb_regs.prdata_q``, bits 20 to 0
+     - 21
+     - ``pclk``, gated
+     - new input cone
+   * - ``u_apb_regs.pslverr_q``
+     - 1
+     - ``pclk``
+     - new input cone
+
+ECO steps
+~~~~~~~~~
+
+1. The patched RTL is synthesized with the release's settings.
+2. A register, clock gate enable, macro input or output port whose input
+   function differs between the released and the new netlist is a changed
+   end point. Functions are compared over 65,536 random values of the
+   registers and ports that both netlists share, and an end point that reads
+   a new register is changed as well. The proof of the final netlist against
+   the new netlist catches a change that the random values miss.
+3. The fan-in cone of every changed end point is copied from the new netlist
+   into the routed database, down to registers, ports and macro outputs. The
+   new registers take their names from the new netlist, and the logic that
+   no longer drives anything is removed, hold cells included.
+4. New cells are placed at the mean position of the pins that they connect,
+   in a few passes, and legalized with every existing cell locked. Filler
+   cells are taken out first and put back at the end.
+5. Each new flip-flop becomes a scan flip-flop. It takes the leaf of its
+   clock nearest to it, whose driver is the clock gate or root of its new
+   netlist, and is joined into the chain after the nearest flip-flop on that
+   leaf. It is never put after a synchronizer's first stage or at the end of
+   a chain, so every chain keeps its first and last flip-flop and its ports.
+6. Setup, hold and electrical limits are repaired. Only the new paths miss,
+   so only their nets and cells change. The nets whose pins changed or moved
+   are routed again, incrementally, and the rows are filled.
+
+Frozen check
+~~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the top's limits unchanged and
+compares the result with the released final database. It keeps the ports,
+the pin shapes, the pin order, the outline, the placement and the clock
+tree. Only two kinds of exception are listed, each with its reason: the
+cells of the replaced cones that the change leaves dead, and the new
+flip-flops as sinks of the existing clock tree. The ECO adds at most 1,000
+cells, about 4% of the top's cells, and the cells removed and resized and
+the nets routed again are recorded.
