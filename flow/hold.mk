@@ -1,7 +1,7 @@
 # hold cells of the final layouts by endpoint and clock-tree relation, and the kit's delay cells
 HOLD_CENSUS := $(BUILD)/hold_census
 HOLD_PART_DIR ?= $(PART)
-HOLD_TOP_DIR ?= $(TOP)
+HOLD_TOP_DIR ?= $(SIGNED_TOP)
 
 hold_part_env = $(part_layout_settings) BUILD_DIR=$(HOLD_CENSUS) THREADS=$(THREADS) HOLD_LEVEL=psc_part \
     HOLD_SETUP=flow/common/setup.tcl

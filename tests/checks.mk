@@ -15,12 +15,12 @@ define four_state_run
 @mkdir -p $(1)
 @printf '%s\n' $(2) > $(1)/files.f
 @echo "four-state simulation: log in $(1)/simulation.log"
-@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,four_state_tb,$(1)/files.f) \
+@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,four_state_tb,$(1)/files.f) +id=$(SIGNED_ID) \
     > $(1)/simulation.log 2>&1 || status=$$?; echo $$status > $(1)/status
 endef
 
-four-state:
-	$(call four_state_run,$(CHECKS)/four_state,$(FOUR_STATE_RTL) $(FOUR_STATE_BENCH))
+four-state: $(signed_sources)
+	$(call four_state_run,$(CHECKS)/four_state,$(addprefix $(SIGNED_SRC)/,$(FOUR_STATE_RTL)) $(FOUR_STATE_BENCH))
 	@grep -E "^(resets released|frame started|checked|bursts|four-state check)" $(CHECKS)/four_state/simulation.log || true
 	@if [ "$$(cat $(CHECKS)/four_state/status)" = 0 ] && grep -qx "FOUR-STATE PASS" $(CHECKS)/four_state/simulation.log; then \
 	    echo "four-state check passed"; \
@@ -30,10 +30,10 @@ four-state:
 	fi
 
 # the same bench on a copy of the RTL whose m_axi_rready register has lost its reset
-four-state-fails: $(FOUR_STATE_PATCH)
+four-state-fails: $(FOUR_STATE_PATCH) $(signed_sources)
 	@rm -rf $(FOUR_STATE_BAD)
 	@mkdir -p $(FOUR_STATE_BAD)
-	@cp -r rtl $(FOUR_STATE_BAD)/rtl
+	@cp -r $(SIGNED_SRC)/rtl $(FOUR_STATE_BAD)/rtl
 	@patch --quiet --no-backup-if-mismatch -d $(FOUR_STATE_BAD) -p1 < $(FOUR_STATE_PATCH)
 	$(call four_state_run,$(FOUR_STATE_BAD),$(addprefix $(FOUR_STATE_BAD)/,$(FOUR_STATE_RTL)) $(FOUR_STATE_BENCH))
 	@if [ "$$(cat $(FOUR_STATE_BAD)/status)" = 0 ]; then \
@@ -60,6 +60,7 @@ SCAN_STAGE ?= 3_2_stitch
 SCAN_PART := $(CHECKS)/scan_$(SCAN_STAGE)/part
 SCAN_TOP := $(CHECKS)/scan_$(SCAN_STAGE)/top
 SCAN_BAD := $(CHECKS)/scan_$(SCAN_STAGE)/fails
+SCAN_TOP_DIR := $(if $(filter final,$(SCAN_STAGE)),$(SIGNED_TOP),$(TOP))
 
 # the stitching record that a stage carries: that of the first stitch up to detailed placement,
 # then that of the clock tree stage, which restitches the chains in the order of the tree
@@ -68,14 +69,14 @@ scan_record = $(1)/reports/$(if $(filter 2_% 3_%,$(SCAN_STAGE)),scan_chains.txt,
 $(SCAN_PART)/netlist.v: $(PART)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_PART)/netlist.log,$(part_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
-$(SCAN_TOP)/netlist.v: $(TOP)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
+$(SCAN_TOP)/netlist.v: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_TOP)/netlist.log,$(top_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
 $(SCAN_PART)/chains.txt: $(PART)/$(SCAN_STAGE).odb scripts/scan_chain_table.tcl
 	$(call logged,$(SCAN_PART)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(PART)) TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
-$(SCAN_TOP)/chains.txt: $(TOP)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
-	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(TOP)) PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
+$(SCAN_TOP)/chains.txt: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
+	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(SCAN_TOP_DIR)) PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
 # the partition's netlist with one scan input of chain 2 left open
 $(SCAN_BAD)/netlist.v: $(PART)/$(SCAN_STAGE).odb scripts/cut_scan_connection.tcl

@@ -228,11 +228,15 @@ module four_state_tb;
 
   initial begin
     logic [31:0] id;
+    logic [31:0] expected_id;
     logic [31:0] status;
     int          cycles;
 
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("cycles=%d", run_cycles));
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      $fatal(1, "no +id= given");
+    end
 
     // both resets from time 0, each released after its minimum length
     fork
@@ -244,7 +248,7 @@ module four_state_tb;
 
     repeat (4) @(posedge pclk);
     apb_read(12'h000, id);
-    if (id !== 32'h5053_4301) begin
+    if (id !== expected_id) begin
       failures++;
       $error("ID reads 0x%08h", id);
     end
