@@ -136,3 +136,26 @@ eco-checks-fails: $(ECO)/final.odb scripts/eco_frozen_list.py signoff/psc_top_ec
 	    { tail -5 $(ECO_CHECK_CASES)/cell_missing.log; echo "the check failed the case cell_missing, but not for its own reason"; exit 1; }
 	@grep "FAIL" $(ECO_CHECK_CASES)/cell_missing.log
 	@echo "the frozen list check rejects both bad cases, as it must"
+
+# the released top of release 1.1.1 under its own configuration, which its commit signed off
+.PHONY: signoff-released-top
+signoff-released-top: part-final part-views top-routed
+	signoff run signoff/psc_top.toml -j $(THREADS)
+
+# worst slack of the paths that end at the new registers and the changed end points
+$(ECO)/reports/new_paths.rpt: $(ECO)/final.odb flow/psc_top_eco/new_paths.tcl
+	$(call logged,$(ECO)/logs/new_paths.log,$(eco_layout_env) $(LAYOUT_RUN) flow/psc_top_eco/new_paths.tcl)
+
+.PHONY: eco-new-paths
+eco-new-paths: $(ECO)/reports/new_paths.rpt
+	@cat $<
+
+# the changed area of the routed top: the ECO's cells in red, its new flip-flops in yellow
+$(ECO)/psc_top_eco_area.png: $(ECO)/final.odb scripts/eco_area_picture.py
+	$(call logged,$(ECO)/logs/image_area.log,python3 scripts/eco_area_picture.py --def $(ECO)/final.def \
+	    --lef $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(PART_VIEW_LEF) \
+	    --added $(ECO)/reports/eco_added.txt --registers $(ECO)/changes.json --out $@)
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/psc_top_eco_area.png
+	@cp $< doc/psc_top_eco_area.png

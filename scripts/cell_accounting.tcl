@@ -99,7 +99,8 @@ foreach inst [$block getInsts] {
             }
         }
         if {$class($name) eq ""} {
-            if {![regexp {^_[0-9]+_$} $name]} { fail "cell $name ($master_name) is of no known kind" }
+            # synthesized logic keeps its name, and an ECO's copy of it takes the prefix eco_
+            if {![regexp {^(eco_)?_[0-9]+_$} $name]} { fail "cell $name ($master_name) is of no known kind" }
             set class($name) [list logic ""]
         }
     }

@@ -57,9 +57,12 @@ def_cells $placed_def placed
 # partition's routed ECO. Every other cell added since the stitched placement must carry the name
 # of another step, so that a hold cell under a strange name stops the census.
 set hold_pattern {^hold(_input)?[0-9]*$}
+# A functional ECO adds copies of synthesized logic under the prefix eco_, and new registers
+# under the names that synthesis gives registers.
 set added_patterns {
     {^clkbuf_} {\.clock_buffer[0-9]+$} {^port_} {^input[0-9]+$} {^output[0-9]+$}
     {^rebuffer[0-9]+$} {^load_slew[0-9]+$} {^max_length[0-9]+$} {^remap[0-9]+$}
+    {^eco__[0-9]+_$} {\$_[A-Z0-9_]*DFF[A-Z0-9_]*_$}
 }
 set hold_cells {}
 set added 0
