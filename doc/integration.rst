@@ -42,7 +42,7 @@ Liberty model of each corner carries the insertion at ``clk`` as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The figures
 below are in ``func``, with the clock driver above, from
 ``make clock-insertion`` on the final layouts in ``build/psc_part`` and
-``build/psc_top``.
+``build/psc_top_eco``.
 
 .. list-table:: Clock insertion (ps)
    :header-rows: 1
@@ -54,31 +54,33 @@ below are in ``func``, with the clock driver above, from
      - Partition registers, mean
      - Offset from the top's mean
    * - SS
-     - 400.3
-     - 141.8 to 166.4
-     - 234.4 to 234.7
-     - 386.2 to 391.0
-     - -14.2 to -9.3
+     - 401.6
+     - 141.9 to 166.5
+     - 234.4 to 234.8
+     - 386.2 to 391.2
+     - -15.4 to -10.4
    * - TT
-     - 306.3
-     - 110.5 to 128.6
+     - 307.2
+     - 110.5 to 128.7
      - 182.6 to 182.9
-     - 300.7 to 303.7
-     - -5.6 to -2.5
+     - 300.7 to 303.9
+     - -6.5 to -3.4
    * - FF
-     - 254.6
-     - 93.2 to 107.7
+     - 255.4
+     - 93.2 to 107.8
      - 155.6 to 155.8
-     - 255.0 to 257.1
-     - +0.4 to +2.4
+     - 255.1 to 257.2
+     - -0.4 to +1.7
 
-The figures are those of release 1.1.1, whose partition tree hangs its
+The figures are those of release 1.2, whose partition tree hangs its
 registers behind two added root buffers so that the banks take their clock
 ahead of them. The partition's timing views give its tree as 193.3 ps at
 SS, 41.4 ps less than measured in place, and the top's tree, balanced to the
-views, clocks the partition registers 9.3 to 14.2 ps ahead of its own at
-SS. ``pclk`` reaches its registers 128.0 to 156.0 ps after its pin at SS,
-earliest and latest (``make top``, final clock report of the same run).
+views, clocks the partition registers 10.4 to 15.4 ps ahead of its own at
+SS. ``pclk`` reaches its registers 129.3 to 162.4 ps after its pin at SS,
+earliest and latest (``make eco-routed``, final clock report of the same
+run). The ECO's new flip-flops on existing leaves moved the top's mean by
+1.3 ps at SS against release 1.1.1.
 
 Resets
 ------
@@ -289,9 +291,9 @@ compositor's budget leaves ``pix_ready`` 282 ps inside the block, and it
 drives only the output stage.
 
 Flat timing of both levels (``make flat-timing`` on ``build/psc_part`` and
-``build/psc_top``, release 1.1.1) left +226.6 ps on the worst path into a
-partition and +297.3 ps on the crossbar hop at SS, with setup +34.4 ps at SS
-and hold +16.1 ps at SS and +5.8 ps at FF over the whole design.
+``build/psc_top_eco``, release 1.2) left +225.7 ps on the worst path into a
+partition and +297.2 ps on the crossbar hop at SS, with setup +34.4 ps at SS
+and hold +16.6 ps at SS and +5.1 ps at FF over the whole design.
 
 Scan
 ----
@@ -319,12 +321,12 @@ a bit leaves the chain inverted.
      - Inversions
    * - 0, 1, 2
      - ``clk``
-     - 2,208, 2,209, 2,212
-     - even, odd, even (one for each flip-flop)
+     - 2,208, 2,210, 2,253
+     - even, even, odd (one for each flip-flop)
    * - 3
      - ``pclk``
-     - 415
-     - odd
+     - 436
+     - even
    * - 4, 5, 6 and likewise 8 to 10, 12 to 14, 16 to 18
      - ``clk``
      - 1,447 each
@@ -334,14 +336,15 @@ a bit leaves the chain inverted.
      - 1,448 each
      - even (1,448)
 
-The block holds 7,044 scan flip-flops at the top and 5,789 in each
-partition, 30,200 in all, and all of them are on chains. Shift through all
+The block holds 7,107 scan flip-flops at the top and 5,789 in each
+partition, 30,263 in all, and all of them are on chains. The 63 flip-flops
+of release 1.2's ECO lengthen chains 1, 2 and 3. Shift through all
 20 chains was simulated on the final netlists
 (``make scan-shift-part scan-shift-top SCAN_STAGE=final``). The hand-off
 gives the same table with port names in ``psc_top_scan_chains.txt``.
 
-The thinnest hold margin of the top's ports, +5.6 ps at FF, is from
-``m_axi_rdata[224]`` to its pin register. With the minimum input delay of
+The thinnest hold margin of the top's ports, +6.0 ps at FF, is from
+``m_axi_arready`` to its register. With the minimum input delay of
 0, the chip must not change an input ahead of the block's mean register
 clock.
 
@@ -562,8 +565,8 @@ pessimistic against sign-off.
 
 Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
 full activity, figures of the specification that are themselves estimates.
-On these figures the sustained workload draws 99.5 mW at TT in all and
-20.4 mW in each partition (release 1.1.1, top and partition sign-off). The
+On these figures the sustained workload draws 99.6 mW at TT in all and
+20.4 mW in each partition (release 1.2, top and partition sign-off). The
 SRAMs are clocked only in the cycles in which they are accessed, and their
 models charge their clock energy on every edge whatever the chip enable,
 so most of the saving against release 1.0 (166.7 and 31.2 mW) rests on the

@@ -513,21 +513,23 @@ the partitions counted apart.
      - 19,839
    * - ``psc_top``
      - 14,000
-     - 20,254
-     - 25,075
+     - 20,526
+     - 25,462
    * - assembled
      - 102,000
-     - 84,830
-     - 104,431
+     - 85,102
+     - 104,818
 
-As placed, the assembled design has 104,431 cells and 24 SRAMs, 2% more
+As placed, the assembled design has 104,818 cells and 24 SRAMs, 3% more
 than the estimate. Each partition comes 10% below its estimate, and the top
-is 79% above it.
+is 82% above it.
 
-The counts were made by ``make cell-accounting`` in the release 1.1.1 run
-of ``make signoff`` (``runs/release_1_1_1.rst``). After synthesis counts the synthesized netlist. As
-placed counts the routed database after the ECO step, the last before fill,
-whose cells the final layout keeps. Tap and end cells are left out (2,936
+The counts were made by ``make cell-accounting`` in the release 1.2 run of
+``make signoff`` (``runs/release_1_2.rst``), on the changed top. After
+synthesis counts the netlist of the patched RTL. As placed counts the
+routed database after the ECO step, the last before fill, whose cells the
+final layout keeps; at the top that is the functional ECO's, which added
+494 cells to release 1.1.1's 25,075 and removed 107. Tap and end cells are left out (2,936
 in the partition and 4,236 in the top). Each total equals that of the
 stage's own cell report. The clock gating of `Clock gating`_ added 16 clock
 gates, 8 flip-flops and two OR gates to a partition and 8 clock gates to

@@ -159,3 +159,8 @@ $(ECO)/psc_top_eco_area.png: $(ECO)/final.odb scripts/eco_area_picture.py
 .PHONY: eco-picture
 eco-picture: $(ECO)/psc_top_eco_area.png
 	@cp $< doc/psc_top_eco_area.png
+
+# the small picture in the README, from the changed top
+.PHONY: eco-readme-picture
+eco-readme-picture: $(ECO)/final.odb flow/psc_top/image.tcl
+	$(call logged,$(ECO)/logs/readme_picture.log,$(top_layout_settings) IMAGE_DEF=$(ECO)/final.def IMAGE_PNG=$(abspath doc/psc_top.png) IMAGE_RESOLUTION=0.25 $(VIEWER_RUN) flow/psc_top/image.tcl)

@@ -40,3 +40,10 @@ names the run record of that checkout's ``make signoff``.
        constraints take sign-off's reference registers, and every figure
        of their check lies within 0.22 ps of sign-off's. Both open items
        of release 1.1 close.
+   * - 1.2
+     - c108b65
+     - :doc:`release_1_2`
+     - The ``ERROR`` register and the ID 0x5053_4302, made as a functional
+       ECO on the routed top of release 1.1.1: 494 cells added and 107
+       removed, every released cell, pin and clock tree cell kept, and the
+       changed top signed off as ``psc_top_eco`` with every target met.

@@ -476,3 +476,23 @@ the arms.
      - 0
      - 4,370 (top)
      - :doc:`release_1_1_1`
+   * - ECO of release 1.2 on the routed top of release 1.1.1, with the patched RTL's cones
+     - release 1.2, patched
+     - ECO to GDS, sign-off of the changed top, 29 checks passed
+     - 36.5 (top)
+     - 0
+     - 6.0 (top)
+     - not read
+     - 0
+     - 4,419 (top)
+     - :doc:`eco_error_register`
+   * - release 1.2: ``make signoff`` and the hand-off set from a clean checkout of commit d239318
+     - release 1.2, patched
+     - GDS, sign-off of the partition and the changed top, SIGNOFF PASS, 17 of 17 steps
+     - 30.1 (partition), 36.5 (top)
+     - 0
+     - 3.8 (partition), 6.0 (top)
+     - not read
+     - 0
+     - 4,419 (top)
+     - :doc:`release_1_2`
