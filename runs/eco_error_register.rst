@@ -87,6 +87,9 @@ the changed end points in the released netlist::
    * - hold cells of the top
      - 977
      - 976
+   * - workload power at TT, assembled
+     - 99.5 mW
+     - 99.6 mW
    * - scan chains 0 to 3
      - 2,208, 2,209, 2,212, 415
      - 2,208, 2,210, 2,253, 436
@@ -99,8 +102,7 @@ the changed end points in the released netlist::
 
 The slack of the new paths is the worst over the paths that end at the 63
 new registers and the 22 changed end points, from the stage's own
-extraction (``make eco-new-paths``). The power figure of the changed top is
-in :doc:`release_1_2`.
+extraction (``make eco-new-paths``).
 
 .. image:: ../doc/psc_top_eco_area.png
    :width: 420

@@ -63,7 +63,9 @@ What changed against release 1.1.1
 - ``eco/rtl.patch`` and ``eco/tb.patch`` hold the change to the RTL and to
   the testbench and its reference model; the build applies them to copies.
   The patched bench adds the ``error`` test, reads ``ERROR`` after every
-  frame and reset, and expects the new ID. ``make eco-bench`` runs the
+  frame and reset, and expects the new ID. Its ``apb`` test took 0x24 as an
+  address that the map leaves out; it now takes 0x424, which the map also
+  leaves out, and checks ``ERROR`` at 0x24. ``make eco-bench`` runs the
   unit bench of the AXI read master, which reaches ``COUNT``'s saturation,
   and every test of the top bench with assertions on both copies of the
   status; 12 bad variants of the patched RTL each fail it.
