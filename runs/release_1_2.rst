@@ -52,7 +52,36 @@ Release run
 -----------
 
 ``SIGNOFF_RELEASE=1 make signoff`` then ran from a clean checkout of commit
-c108b65 into another empty build folder, with 8 jobs.
+c108b65 into another empty build folder, with 8 jobs. The sign-off ran at
+its release bars and compared its figures with ``runs/signoff.csv``. It
+took 47 minutes, and every step passed::
+
+    signoff: part_build: pass (96 s)
+    signoff: part_signoff: pass (461 s)
+    signoff: top_build: pass (192 s)
+    signoff: eco_build: pass (183 s)
+    signoff: eco_signoff: pass (1216 s)
+    signoff: own_checks: pass (6 s)
+    signoff: eco_bench: pass (43 s)
+    signoff: scan_shift_final: pass (6 s)
+    signoff: flat_timing: pass (26 s)
+    signoff: targets: pass (1 s)
+    signoff: latency_routed: pass (14 s)
+    signoff: pin_table: pass (4 s)
+    signoff: exceptions: pass (14 s)
+    signoff: cell_accounting: pass (2 s)
+    signoff: power_hold: pass (23 s)
+    signoff: lane_proof: pass (334 s)
+    signoff: handoff: pass (215 s)
+    signoff: 17 passed, 0 failed
+
+    SIGNOFF PASS psc_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS psc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The final DEF of the partition, the released top and the changed top came
+out byte for byte those of the record run, and the table of the hand-off
+constraints check below is the same in both runs. The figures below are
+those of the record run.
 
 What changed against release 1.1.1
 ----------------------------------
