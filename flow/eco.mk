@@ -44,8 +44,20 @@ $(ECO)/changes.json: $(TOP)/synth/synth.v $(ECO)/synth/synth.v scripts/eco_cones
 	    --liberty $(ECO_LIBS) --out $@ --report $(ECO)/changes.txt)
 	@tail -1 $(ECO)/logs/eco_cones.log
 
-.PHONY: eco-changes
+.PHONY: eco-changes eco-changes-fails
 eco-changes: $(ECO)/changes.json
+
+# the netlists in the wrong order, whose released registers are missing from the new one, must
+# stop the change list
+eco-changes-fails: $(TOP)/synth/synth.v $(ECO)/synth/synth.v scripts/eco_cones.py
+	@mkdir -p $(ECO)/check_cases
+	@if python3 scripts/eco_cones.py --old $(ECO)/synth/synth.v --new $(TOP)/synth/synth.v --liberty $(ECO_LIBS) \
+	    --out $(ECO)/check_cases/swapped.json --report $(ECO)/check_cases/swapped.txt > $(ECO)/check_cases/swapped.log 2>&1; then \
+	    echo "the change list took netlists in the wrong order"; exit 1; fi
+	@grep -q "^eco cones: FAIL: 63 registers, clock gates or macros of the released netlist are gone" $(ECO)/check_cases/swapped.log || \
+	    { tail -3 $(ECO)/check_cases/swapped.log; echo "the change list failed the swapped netlists, but not for their own reason"; exit 1; }
+	@cat $(ECO)/check_cases/swapped.log
+	@echo "the change list rejects the swapped netlists, as it must"
 
 # functional ECO on the released routed top: the change list applied to the top's final database,
 # then fill and the final database with the top's own scripts, in the ECO's folder
@@ -122,7 +134,7 @@ eco-frozen-list: $(ECO)/final.odb scripts/eco_frozen_list.py
 # a configuration that leaves one name out, and a changed netlist from which one released cell
 # outside the changed cones is missing, must each fail
 ECO_CHECK_CASES := $(ECO)/check_cases
-eco-checks-fails: $(ECO)/final.odb scripts/eco_frozen_list.py signoff/psc_top_eco.toml tests/cases/make_eco_cases.py
+eco-checks-fails: eco-changes-fails $(ECO)/final.odb scripts/eco_frozen_list.py signoff/psc_top_eco.toml tests/cases/make_eco_cases.py
 	@rm -rf $(ECO_CHECK_CASES) && mkdir -p $(ECO_CHECK_CASES)
 	@python3 tests/cases/make_eco_cases.py signoff/psc_top_eco.toml $(ECO)/final.v $(ECO)/changes.json $(ECO_CHECK_CASES)
 	@if $(call eco_frozen_list,$(ECO)/final.v) --config $(ECO_CHECK_CASES)/one_left_out.toml > $(ECO_CHECK_CASES)/one_left_out.log 2>&1; then \
