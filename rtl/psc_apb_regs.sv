@@ -32,11 +32,12 @@ module psc_apb_regs
   localparam logic [9:0] WORD_TILES = 10'h006;
   localparam logic [9:0] WORD_MESH_BASE = 10'h007;
   localparam logic [9:0] WORD_GRID = 10'h008;
+  localparam logic [9:0] WORD_ERROR = 10'h009;
   localparam logic [9:0] WORD_LATENCY0 = 10'h00c;
   localparam logic [9:0] WORD_LATENCY1 = 10'h00d;
   localparam logic [9:0] WORD_LATENCY2 = 10'h00e;
   localparam logic [9:0] WORD_LATENCY3 = 10'h00f;
-  localparam logic [31:0] ID_VALUE = 32'h5053_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5053_4302;
 
   typedef struct packed {
     logic         eye;
@@ -200,6 +201,14 @@ module psc_apb_regs
         read_data[4:0] = config_live.grid_x;
         read_data[12:8] = config_live.grid_y;
         read_data[20:16] = config_live.grid_z;
+      end
+      WORD_ERROR: begin
+        read_data[15:0] = status_copy.error.count;
+        read_data[17:16] = status_copy.error.resp;
+        read_data[18] = status_copy.error.id;
+        read_data[19] = status_copy.error.last;
+        read_data[20] = status_copy.error.stray;
+        read_only = 1'b1;
       end
       WORD_LATENCY0: begin
         read_data = status_copy.latency[31:0];

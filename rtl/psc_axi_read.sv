@@ -58,7 +58,8 @@ module psc_axi_read
 
   // error flag of the current frame
   input  logic                      frame_start,
-  output logic                      axi_error
+  output logic                      axi_error,
+  output psc_error_t                error
 );
 
   // one burst in flight, in issue order
@@ -125,6 +126,15 @@ module psc_axi_read
   logic                       pin_clk;
   logic                       skid_clk;
   logic                       pin_error;
+  logic                       resp_error;
+  logic                       id_error;
+  logic                       last_error;
+  logic                       beat_error;
+  logic [15:0]                error_count;
+  logic [1:0]                 error_resp;
+  logic                       error_id;
+  logic                       error_last;
+  logic                       error_stray;
 
   // fixed address attributes
   assign m_axi_arid = '0;
@@ -358,7 +368,11 @@ module psc_axi_read
       stray <= accept & burst_empty;
   end
 
-  assign pin_error = pin_new & ((pin_resp != 2'b00) | (pin_id != '0) | (pin_last != pin_expect_last));
+  assign resp_error = pin_new & (pin_resp != 2'b00);
+  assign id_error = pin_new & (pin_id != '0);
+  assign last_error = pin_new & (pin_last != pin_expect_last);
+  assign pin_error = resp_error | id_error | last_error;
+  assign beat_error = pin_error | stray;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -368,5 +382,46 @@ module psc_axi_read
     else if (frame_start)
       axi_error <= 1'b0;
   end
+
+  // error details, restarted by a frame start that takes the error of its own cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error_count <= '0;
+    else if (frame_start)
+      error_count <= {15'b0, beat_error};
+    else if (beat_error && error_count != 16'hffff)
+      error_count <= error_count + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error_resp <= '0;
+    else if (frame_start)
+      error_resp <= resp_error ? pin_resp : 2'b00;
+    else if (resp_error && error_resp == 2'b00)
+      error_resp <= pin_resp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_id <= 1'b0;
+      error_last <= 1'b0;
+      error_stray <= 1'b0;
+    end else if (frame_start) begin
+      error_id <= id_error;
+      error_last <= last_error;
+      error_stray <= stray;
+    end else begin
+      error_id <= error_id | id_error;
+      error_last <= error_last | last_error;
+      error_stray <= error_stray | stray;
+    end
+  end
+
+  assign error.count = error_count;
+  assign error.resp = error_resp;
+  assign error.id = error_id;
+  assign error.last = error_last;
+  assign error.stray = error_stray;
 
 endmodule

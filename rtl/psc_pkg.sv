@@ -63,8 +63,18 @@ package psc_pkg;
     logic        eye;
   } psc_cfg_t;
 
-  // engine status sampled into the pclk domain
+  // read errors of the current or last frame
   typedef struct packed {
+    logic          stray;
+    logic          last;
+    logic          id;
+    logic [1:0]    resp;
+    logic [15:0]   count;
+  } psc_error_t;
+
+  // engine status sampled into the pclk domain, new fields above the older ones
+  typedef struct packed {
+    psc_error_t    error;
     logic          busy;
     logic          axi_error;
     logic          oversize;

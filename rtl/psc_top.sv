@@ -66,6 +66,7 @@ module psc_top
   logic                                  frame_start;
   logic                                  engine_busy;
   logic                                  axi_error;
+  psc_error_t                            axi_error_detail;
   logic                                  oversize;
   logic [15:0]                           frames;
 
@@ -189,6 +190,7 @@ module psc_top
   // control
   assign status.busy = engine_busy;
   assign status.axi_error = axi_error;
+  assign status.error = axi_error_detail;
   assign status.oversize = oversize;
   assign status.frames = frames;
   assign status.latency = latency;
@@ -282,7 +284,8 @@ module psc_top
     .beat_pair           (beat_pair),
     .beat_addr           (beat_addr),
     .frame_start         (frame_start),
-    .axi_error           (axi_error)
+    .axi_error           (axi_error),
+    .error               (axi_error_detail)
   );
 
   // mesh
