@@ -3,17 +3,6 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_EFFORT ?= medium
 
-# The top that the project's checks and the hand-off take, with the RTL and testbench that it was
-# built from: release 1.2's ECO on the released top and the patched copies beside it.
-# SIGNED_TOP=build/psc_top SIGNED_SRC=. take the released top of release 1.1.1 instead.
-SIGNED_TOP ?= $(BUILD)/psc_top_eco
-SIGNED_SRC ?= $(SIGNED_TOP)/src
-signed_sources = $(if $(filter .,$(SIGNED_SRC)),,$(SIGNED_SRC)/patched)
-SIGNED_ID = $(if $(filter $(TOP),$(SIGNED_TOP)),50534301,50534302)
-signed_top_name = $(if $(filter $(TOP),$(SIGNED_TOP)),psc_top,psc_top_eco)
-signed_top_routed = $(if $(filter $(TOP),$(SIGNED_TOP)),top-routed,eco-routed)
-signed_layout_settings = $(patsubst BUILD_DIR=%,BUILD_DIR=$(SIGNED_TOP),$(top_layout_settings))
-
 SHELL := /bin/bash
 comma := ,
 empty :=
@@ -256,4 +245,3 @@ include flow/signoff.mk
 include flow/pins.mk
 include flow/accounting.mk
 include flow/hold.mk
-include flow/eco.mk

@@ -78,7 +78,8 @@
       "+test=reset_both",
       "+test=apb",
       "+test=eye",
-      "+test=border"
+      "+test=border",
+      "+test=error"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,9 +30,8 @@ checks="${CI_CHECKS:-lock,design,bench,coverage,mutants}"
 step signoff_part_sources signoff run signoff/psc_part.toml -j "$jobs" --only "$checks" --out build/ci/signoff_part
 step signoff_top_sources signoff run signoff/psc_top.toml -j "$jobs" --only "$checks" --out build/ci/signoff_top
 
-# the ECO's patched sources of release 1.2, with its own configuration
-step eco_sources make THREADS="$jobs" eco-sources eco-bench eco-bench-fails
-step signoff_eco_sources signoff run signoff/psc_top_eco.toml -j "$jobs" --only lock,design,bench --out build/ci/signoff_top_eco
+# status bench and its bad variants of the RTL
+step status_bench make THREADS="$jobs" status-bench status-bench-fails
 
 # partition through scan stitching, its floorplan checks and its equivalence with the RTL
 step part_flow make THREADS="$jobs" part-ci

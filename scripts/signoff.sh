@@ -38,16 +38,13 @@ step() {
 step part_build make THREADS="$jobs" part part-equivalence
 step part_signoff signoff run signoff/psc_part.toml -j "$jobs" "$verdict"
 
-# The released top to GDS on the partition's views, and release 1.2's ECO on its routed database,
-# then the sign-off of the changed top. The released top is signed off at release 1.1.1's commit,
-# and by make signoff-released-top.
+# top to GDS on the partition's views, then its sign-off
 step top_build make THREADS="$jobs" top
-step eco_build make THREADS="$jobs" eco-routed eco-checks eco-checks-fails
-step eco_signoff signoff run signoff/psc_top_eco.toml -j "$jobs" "$verdict"
+step top_signoff signoff run signoff/psc_top.toml -j "$jobs" "$verdict"
 
-# the project's own checks on the final layouts, the top's being the ECO's with its patched RTL
+# the project's own checks on the final layouts
 step own_checks make THREADS="$jobs" checks
-step eco_bench make THREADS="$jobs" eco-bench eco-bench-fails
+step status_bench make THREADS="$jobs" status-bench status-bench-fails
 step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
 step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails scan-enable-views scan-enable-views-fails
 step targets make THREADS="$jobs" check-targets

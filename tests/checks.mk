@@ -9,18 +9,20 @@ FOUR_STATE_RTL := rtl/psc_pkg.sv $(filter-out rtl/psc_pkg.sv,$(sort $(wildcard r
 FOUR_STATE_BENCH := $(sort $(wildcard tb/models/*.sv)) tests/four_state_tb.sv
 FOUR_STATE_BAD := $(CHECKS)/four_state_fails
 FOUR_STATE_PATCH := tests/cases/four_state_rready_no_reset.patch
+# ID register value
+FOUR_STATE_ID := 50534302
 
 # $(call four_state_run,FOLDER,FILES)
 define four_state_run
 @mkdir -p $(1)
 @printf '%s\n' $(2) > $(1)/files.f
 @echo "four-state simulation: log in $(1)/simulation.log"
-@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,four_state_tb,$(1)/files.f) +id=$(SIGNED_ID) \
+@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,four_state_tb,$(1)/files.f) +id=$(FOUR_STATE_ID) \
     > $(1)/simulation.log 2>&1 || status=$$?; echo $$status > $(1)/status
 endef
 
-four-state: $(signed_sources)
-	$(call four_state_run,$(CHECKS)/four_state,$(addprefix $(SIGNED_SRC)/,$(FOUR_STATE_RTL)) $(FOUR_STATE_BENCH))
+four-state:
+	$(call four_state_run,$(CHECKS)/four_state,$(FOUR_STATE_RTL) $(FOUR_STATE_BENCH))
 	@grep -E "^(resets released|frame started|checked|bursts|four-state check)" $(CHECKS)/four_state/simulation.log || true
 	@if [ "$$(cat $(CHECKS)/four_state/status)" = 0 ] && grep -qx "FOUR-STATE PASS" $(CHECKS)/four_state/simulation.log; then \
 	    echo "four-state check passed"; \
@@ -30,10 +32,10 @@ four-state: $(signed_sources)
 	fi
 
 # the same bench on a copy of the RTL whose m_axi_rready register has lost its reset
-four-state-fails: $(FOUR_STATE_PATCH) $(signed_sources)
+four-state-fails: $(FOUR_STATE_PATCH)
 	@rm -rf $(FOUR_STATE_BAD)
 	@mkdir -p $(FOUR_STATE_BAD)
-	@cp -r $(SIGNED_SRC)/rtl $(FOUR_STATE_BAD)/rtl
+	@cp -r rtl $(FOUR_STATE_BAD)/rtl
 	@patch --quiet --no-backup-if-mismatch -d $(FOUR_STATE_BAD) -p1 < $(FOUR_STATE_PATCH)
 	$(call four_state_run,$(FOUR_STATE_BAD),$(addprefix $(FOUR_STATE_BAD)/,$(FOUR_STATE_RTL)) $(FOUR_STATE_BENCH))
 	@if [ "$$(cat $(FOUR_STATE_BAD)/status)" = 0 ]; then \
@@ -60,7 +62,6 @@ SCAN_STAGE ?= 3_2_stitch
 SCAN_PART := $(CHECKS)/scan_$(SCAN_STAGE)/part
 SCAN_TOP := $(CHECKS)/scan_$(SCAN_STAGE)/top
 SCAN_BAD := $(CHECKS)/scan_$(SCAN_STAGE)/fails
-SCAN_TOP_DIR := $(if $(filter final,$(SCAN_STAGE)),$(SIGNED_TOP),$(TOP))
 
 # the stitching record that a stage carries: that of the first stitch up to detailed placement,
 # then that of the clock tree stage, which restitches the chains in the order of the tree
@@ -69,14 +70,14 @@ scan_record = $(1)/reports/$(if $(filter 2_% 3_%,$(SCAN_STAGE)),scan_chains.txt,
 $(SCAN_PART)/netlist.v: $(PART)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_PART)/netlist.log,$(part_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
-$(SCAN_TOP)/netlist.v: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
+$(SCAN_TOP)/netlist.v: $(TOP)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_TOP)/netlist.log,$(top_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
 $(SCAN_PART)/chains.txt: $(PART)/$(SCAN_STAGE).odb scripts/scan_chain_table.tcl
 	$(call logged,$(SCAN_PART)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(PART)) TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
-$(SCAN_TOP)/chains.txt: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
-	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(SCAN_TOP_DIR)) PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
+$(SCAN_TOP)/chains.txt: $(TOP)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
+	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(TOP)) PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
 # the partition's netlist with one scan input of chain 2 left open
 $(SCAN_BAD)/netlist.v: $(PART)/$(SCAN_STAGE).odb scripts/cut_scan_connection.tcl
@@ -121,3 +122,35 @@ scan-shift-fails: $(SCAN_CELLS) $(SCAN_BAD)/netlist.v $(SCAN_PART)/chains.txt te
 	    grep -q "^chain  2 .* FAIL$$" $(SCAN_BAD)/simulation.log || \
 	    { tail -5 $(SCAN_BAD)/simulation.log; echo "the scan shift check did not single out the cut chain"; exit 1; }
 	@echo "the scan shift check rejects the cut chain, as it must"
+
+# The status bench: the AXI read master's unit bench, which reaches COUNT's saturation and drives
+# the frame start at its ports, and every test of the top bench with the assertions on both copies
+# of the status. These reach into the RTL, which a bench of the sign-off command may not.
+STATUS_BENCH := $(CHECKS)/status_bench
+STATUS_BENCH_CASES := $(sort $(wildcard tests/cases/status_*.patch))
+status_bench_run = SIMULATE='$(SIMULATION_RUN)' bash tests/status_bench.sh $(1) $(2)
+
+.PHONY: status-bench status-bench-fails
+status-bench: tests/status_bench.sh
+	@$(call status_bench_run,.,$(STATUS_BENCH)/good)
+
+# Each bad variant of the RTL, on a copy under the build folder, must fail a run of the unit bench
+# or of the error, apb or axi test with the bench's own verdict. A run that fails to build is no
+# catch.
+status-bench-fails: tests/status_bench.sh $(STATUS_BENCH_CASES)
+	@[ -n "$(STATUS_BENCH_CASES)" ] || { echo "no bad cases of the status bench"; exit 1; }
+	@missed=0; \
+	for case in $(STATUS_BENCH_CASES); do \
+	    name=$$(basename $$case .patch); work=$(STATUS_BENCH)/cases/$$name; \
+	    rm -rf $$work && mkdir -p $$work && cp -r rtl tb $$work/; \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $$work < $$case || { echo "$$name does not apply"; exit 1; }; \
+	    if STATUS_BENCH_TESTS='error apb axi' $(call status_bench_run,$$work,$$work/runs) > $$work/runs.log 2>&1; then \
+	        echo "status bench, bad case $$name: every run passed"; missed=$$((missed + 1)); \
+	    elif ! grep -qx "BENCH FAIL" $$work/runs/*.log; then \
+	        echo "status bench, bad case $$name: runs failed, but no bench reported the fault"; missed=$$((missed + 1)); \
+	    else \
+	        echo "status bench, bad case $$name: caught, $$(grep -c ': FAIL' $$work/runs.log) runs failed"; \
+	    fi; \
+	done; \
+	if [ $$missed -gt 0 ]; then echo "the status bench missed $$missed bad cases"; exit 1; fi
+	@echo "the status bench rejects all $(words $(STATUS_BENCH_CASES)) bad cases, as it must"

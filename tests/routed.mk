@@ -5,7 +5,7 @@ $(if $(SCAN_CELLS),,$(error tests/routed.mk needs tests/checks.mk to be included
 # read latency of every bank, by the bench on the routed netlists of both levels, beside its RTL run
 ROUTED ?= $(BUILD)/routed_bench
 ROUTED_PART_ODB ?= $(PART)/final.odb
-ROUTED_TOP_ODB ?= $(SIGNED_TOP)/final.odb
+ROUTED_TOP_ODB ?= $(TOP)/final.odb
 ROUTED_TESTS ?= workload peak
 ROUTED_NETLISTS := $(ROUTED)/netlists
 ROUTED_BAD := $(ROUTED)/fails
@@ -32,15 +32,10 @@ $(eval $(call routed_netlist,psc_top,$(ROUTED_TOP_ODB),$(top_layout_settings)))
 # the kit's cell models stand in for the bench's own clock gate model
 ROUTED_MODELS = $(SCAN_CELLS) $(foreach macro,$(PART_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
 
-# the bench's file list, with the paths of the RTL and bench that the top was built from
-$(ROUTED)/rtl/files.f: $(signed_sources) FORCE
-	@mkdir -p $(@D)
-	@sed 's|^|$(SIGNED_SRC)/|' $(SIGNED_SRC)/tb/psc_tb.f > $@
-
-$(ROUTED)/routed/files.f: $(ROUTED_MODELS) $(ROUTED_NETLISTS)/psc_part.v $(ROUTED_NETLISTS)/psc_top.v $(ROUTED)/rtl/files.f
+$(ROUTED)/routed/files.f: $(ROUTED_MODELS) $(ROUTED_NETLISTS)/psc_part.v $(ROUTED_NETLISTS)/psc_top.v tb/psc_tb.f
 	@mkdir -p $(@D)
 	@printf '%s\n' $(ROUTED_MODELS) $(ROUTED_NETLISTS)/psc_part.v $(ROUTED_NETLISTS)/psc_top.v > $@
-	@grep -v '/rtl/\|/tb/models/' $(ROUTED)/rtl/files.f >> $@
+	@grep -v '^rtl/\|^tb/models/' tb/psc_tb.f >> $@
 
 # $(call latency_run,FOLDER,TEST,SIMULATION COMMAND)
 define latency_run
@@ -50,8 +45,8 @@ define latency_run
     echo $$status > $(1)/$(2).status; echo "bench test $(2): exit $$status after $$((SECONDS - start)) s"
 endef
 
-$(ROUTED)/rtl/%.status: $(ROUTED)/rtl/files.f FORCE
-	$(call latency_run,$(@D),$*,$(call simulation_command,psc_tb,$<))
+$(ROUTED)/rtl/%.status: FORCE
+	$(call latency_run,$(@D),$*,$(call simulation_command,psc_tb,tb/psc_tb.f))
 
 $(ROUTED)/routed/%.status: $(ROUTED)/routed/files.f FORCE
 	$(call latency_run,$(@D),$*,$(call gate_simulation_command,psc_tb,$<))
@@ -105,9 +100,9 @@ latency-routed: $(foreach test,$(ROUTED_TESTS),$(ROUTED)/rtl/$(test).status $(RO
 latency-routed-fails: $(ROUTED_BAD_PATCH) $(ROUTED)/rtl/$(ROUTED_BAD_TEST).status
 	@rm -rf $(ROUTED_BAD)
 	@mkdir -p $(ROUTED_BAD)
-	@cp -r $(SIGNED_SRC)/rtl $(ROUTED_BAD)/rtl
+	@cp -r rtl $(ROUTED_BAD)/rtl
 	@patch --quiet --no-backup-if-mismatch -d $(ROUTED_BAD) -p1 < $(ROUTED_BAD_PATCH)
-	@sed 's|^rtl/|$(ROUTED_BAD)/rtl/|; s|^tb/|$(SIGNED_SRC)/tb/|' $(SIGNED_SRC)/tb/psc_tb.f > $(ROUTED_BAD)/files.f
+	@sed 's|^rtl/|$(ROUTED_BAD)/rtl/|' tb/psc_tb.f > $(ROUTED_BAD)/files.f
 	$(call latency_run,$(ROUTED_BAD),$(ROUTED_BAD_TEST),$(call simulation_command,psc_tb,$(ROUTED_BAD)/files.f))
 	@if $(call latency_table,$(ROUTED_BAD_TEST),$(ROUTED_BAD),patched); then \
 	    echo "the latency check passed a read path three stages longer"; exit 1; fi

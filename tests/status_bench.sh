@@ -1,19 +1,19 @@
 #!/usr/bin/env bash
-# eco_bench.sh SOURCE_ROOT OUT_DIR: the unit bench of the AXI read master and every test of the
+# status_bench.sh SOURCE_ROOT OUT_DIR: the unit bench of the AXI read master and every test of the
 # top bench with the status copy assertions, on the RTL and bench under SOURCE_ROOT; SIMULATE
 # holds the simulator's command line. Prints one line per run and exits 1 if any run fails.
 set -u
 root=$1
 out=$2
 : "${SIMULATE:?SIMULATE is not set}"
-tests=${ECO_BENCH_TESTS:-peak workload stall axi reset_clk reset_apb reset_both apb eye border error}
+tests=${STATUS_BENCH_TESTS:-peak workload stall axi reset_clk reset_apb reset_both apb eye border error}
 mkdir -p "$out"
 
 printf '%s\n' "$root"/rtl/psc_pkg.sv "$root"/rtl/psc_clock_gate.sv "$root"/rtl/psc_axi_read.sv \
   "$root"/tb/models/ICGx1_ASAP7_75t_L.sv "$root"/tb/psc_axi_read_tb.sv > "$out/unit.f"
 sed "s|^|$root/|" "$root/tb/psc_tb.f" > "$out/top.f"
 for file in $(cat "$out/unit.f" "$out/top.f"); do
-  [ -f "$file" ] || { echo "eco bench: FAIL: $file does not exist"; exit 1; }
+  [ -f "$file" ] || { echo "status bench: FAIL: $file does not exist"; exit 1; }
 done
 
 # a run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL
@@ -31,7 +31,7 @@ runs=0
 status=0
 timeout 600 $SIMULATE --top psc_axi_read_tb -f "$out/unit.f" +test=errors +period_ns=0.888888 > "$out/unit.log" 2>&1 || status=$?
 result=$(verdict "$out/unit.log" $status)
-echo "eco bench: unit psc_axi_read_tb: $result ($(grep -m1 '^bench:' "$out/unit.log"))"
+echo "status bench: unit psc_axi_read_tb: $result ($(grep -m1 '^bench:' "$out/unit.log"))"
 runs=$((runs + 1))
 [ "$result" = pass ] || failed=$((failed + 1))
 
@@ -40,10 +40,10 @@ for test in $tests; do
   timeout 600 $SIMULATE --top psc_tb +define+PSC_STATUS_COPY_CHECKS -f "$out/top.f" +test=$test +period_ns=0.888888 \
     > "$out/$test.log" 2>&1 || status=$?
   result=$(verdict "$out/$test.log" $status)
-  echo "eco bench: top $test with status copy checks: $result ($(grep -m1 'status copies checked' "$out/$test.log" | sed 's/^bench: //'))"
+  echo "status bench: top $test with status copy checks: $result ($(grep -m1 'status copies checked' "$out/$test.log" | sed 's/^bench: //'))"
   runs=$((runs + 1))
   [ "$result" = pass ] || failed=$((failed + 1))
 done
 
-echo "eco bench: $((runs - failed)) of $runs runs passed"
+echo "status bench: $((runs - failed)) of $runs runs passed"
 [ "$failed" -eq 0 ]
