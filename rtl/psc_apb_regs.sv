@@ -53,6 +53,7 @@ module psc_apb_regs
     logic [26:0]  src_base;
   } config_word_t;
 
+  logic [7:0]   revision;
   config_word_t config_live;
   config_word_t config_hold;
   config_word_t config_copy;
@@ -164,7 +165,7 @@ module psc_apb_regs
     read_only = 1'b0;
     case (word)
       WORD_ID: begin
-        read_data = ID_VALUE;
+        read_data = {ID_VALUE[31:8], revision};
         read_only = 1'b1;
       end
       WORD_CTRL: begin
@@ -502,6 +503,50 @@ module psc_apb_regs
 
   always_ff @(posedge status_hold_clk) begin
     status_hold <= status;
+  end
+
+  // The revision is the low byte of ID, set in metal alone.
+  psc_revision #(.VALUE(ID_VALUE[7:0])) u_revision (
+    .value (revision)
+  );
+
+endmodule
+
+// One tie-high and one tie-low cell for each bit, both kept, the bit joined to one of them. A
+// change of metal alone joins it to the other, so that a metal fix can set any revision.
+module psc_revision #(
+  parameter logic [7:0] VALUE = 8'h00
+) (
+  output logic [7:0] value
+);
+
+  psc_revision_bit #(.VALUE(VALUE[0])) u_bit0 (.value(value[0]));
+  psc_revision_bit #(.VALUE(VALUE[1])) u_bit1 (.value(value[1]));
+  psc_revision_bit #(.VALUE(VALUE[2])) u_bit2 (.value(value[2]));
+  psc_revision_bit #(.VALUE(VALUE[3])) u_bit3 (.value(value[3]));
+  psc_revision_bit #(.VALUE(VALUE[4])) u_bit4 (.value(value[4]));
+  psc_revision_bit #(.VALUE(VALUE[5])) u_bit5 (.value(value[5]));
+  psc_revision_bit #(.VALUE(VALUE[6])) u_bit6 (.value(value[6]));
+  psc_revision_bit #(.VALUE(VALUE[7])) u_bit7 (.value(value[7]));
+
+endmodule
+
+module psc_revision_bit #(
+  parameter bit VALUE = 1'b0
+) (
+  output logic value
+);
+
+  logic high;
+  logic low;
+
+  (* keep *) TIEHIx1_ASAP7_75t_L u_high (.H(high));
+  (* keep *) TIELOx1_ASAP7_75t_L u_low (.L(low));
+
+  if (VALUE) begin : g_high
+    assign value = high;
+  end else begin : g_low
+    assign value = low;
   end
 
 endmodule

@@ -6,7 +6,7 @@ checks: four-state four-state-fails scan-shift-part scan-shift-top scan-shift-fa
 
 # four-state simulation of the RTL through both resets and the start of a frame
 FOUR_STATE_RTL := rtl/psc_pkg.sv $(filter-out rtl/psc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FOUR_STATE_BENCH := $(sort $(wildcard tb/models/*.sv)) tests/four_state_tb.sv
+FOUR_STATE_BENCH := $(sort $(wildcard tb/models/*.sv)) tests/models/tie_cells.sv tests/four_state_tb.sv
 FOUR_STATE_BAD := $(CHECKS)/four_state_fails
 FOUR_STATE_PATCH := tests/cases/four_state_rready_no_reset.patch
 # ID register value
@@ -142,7 +142,7 @@ status-bench-fails: tests/status_bench.sh $(STATUS_BENCH_CASES)
 	@missed=0; \
 	for case in $(STATUS_BENCH_CASES); do \
 	    name=$$(basename $$case .patch); work=$(STATUS_BENCH)/cases/$$name; \
-	    rm -rf $$work && mkdir -p $$work && cp -r rtl tb $$work/; \
+	    rm -rf $$work && mkdir -p $$work/tests && cp -r rtl tb $$work/ && cp -r tests/models $$work/tests/; \
 	    patch --quiet --no-backup-if-mismatch -p1 -d $$work < $$case || { echo "$$name does not apply"; exit 1; }; \
 	    if STATUS_BENCH_TESTS='error apb axi' $(call status_bench_run,$$work,$$work/runs) > $$work/runs.log 2>&1; then \
 	        echo "status bench, bad case $$name: every run passed"; missed=$$((missed + 1)); \

@@ -45,8 +45,14 @@ define latency_run
     echo $$status > $(1)/$(2).status; echo "bench test $(2): exit $$status after $$((SECONDS - start)) s"
 endef
 
-$(ROUTED)/rtl/%.status: FORCE
-	$(call latency_run,$(@D),$*,$(call simulation_command,psc_tb,tb/psc_tb.f))
+# the RTL's bench file list with the models of the kit's tie cells, which the revision field uses
+$(ROUTED)/rtl/files.f: tb/psc_tb.f tests/models/tie_cells.sv
+	@mkdir -p $(@D)
+	@cat tb/psc_tb.f > $@
+	@echo tests/models/tie_cells.sv >> $@
+
+$(ROUTED)/rtl/%.status: $(ROUTED)/rtl/files.f FORCE
+	$(call latency_run,$(@D),$*,$(call simulation_command,psc_tb,$<))
 
 $(ROUTED)/routed/%.status: $(ROUTED)/routed/files.f FORCE
 	$(call latency_run,$(@D),$*,$(call gate_simulation_command,psc_tb,$<))
@@ -102,7 +108,7 @@ latency-routed-fails: $(ROUTED_BAD_PATCH) $(ROUTED)/rtl/$(ROUTED_BAD_TEST).statu
 	@mkdir -p $(ROUTED_BAD)
 	@cp -r rtl $(ROUTED_BAD)/rtl
 	@patch --quiet --no-backup-if-mismatch -d $(ROUTED_BAD) -p1 < $(ROUTED_BAD_PATCH)
-	@sed 's|^rtl/|$(ROUTED_BAD)/rtl/|' tb/psc_tb.f > $(ROUTED_BAD)/files.f
+	@{ sed 's|^rtl/|$(ROUTED_BAD)/rtl/|' tb/psc_tb.f; echo tests/models/tie_cells.sv; } > $(ROUTED_BAD)/files.f
 	$(call latency_run,$(ROUTED_BAD),$(ROUTED_BAD_TEST),$(call simulation_command,psc_tb,$(ROUTED_BAD)/files.f))
 	@if $(call latency_table,$(ROUTED_BAD_TEST),$(ROUTED_BAD),patched); then \
 	    echo "the latency check passed a read path three stages longer"; exit 1; fi

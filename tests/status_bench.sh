@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 printf '%s\n' "$root"/rtl/psc_pkg.sv "$root"/rtl/psc_clock_gate.sv "$root"/rtl/psc_axi_read.sv \
   "$root"/tb/models/ICGx1_ASAP7_75t_L.sv "$root"/tb/psc_axi_read_tb.sv > "$out/unit.f"
-sed "s|^|$root/|" "$root/tb/psc_tb.f" > "$out/top.f"
+{ sed "s|^|$root/|" "$root/tb/psc_tb.f"; echo "$root/tests/models/tie_cells.sv"; } > "$out/top.f"
 for file in $(cat "$out/unit.f" "$out/top.f"); do
   [ -f "$file" ] || { echo "status bench: FAIL: $file does not exist"; exit 1; }
 done
