@@ -112,11 +112,12 @@ part_layout_settings = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(PART) MACROS='$(
 $(eval $(call synth_stage,$(PART),$(PART_RTL) $(PART_SDC),$(part_synth_settings)))
 
 part_stages := 2_1_floorplan:floorplan 2_2_macros:macros 2_3_pins:pins 2_4_taps:taps 2_5_pdn:pdn \
-    2_6_scan:scan_swap 3_1_global:global_place 3_2_stitch:scan_stitch 3_3_detail:detail_place \
+    2_6_scan:scan_swap 3_1_global:global_place 3_1_spares:spares 3_2_stitch:scan_stitch 3_3_detail:detail_place \
     4_1_cts:cts 5_1_grt:global_route 5_2_route:detail_route 5_3_eco:eco 6_1_fill:fill final:final
+stage_inputs.spares := flow/common/spares.tcl
 previous := synth
 $(foreach stage,$(part_stages),\
-    $(eval $(call layout_stage,$(PART),flow/psc_part,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous),$(PART_SDC) doc/psc_part_pins.csv,$(part_layout_settings)))\
+    $(eval $(call layout_stage,$(PART),flow/psc_part,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous),$(PART_SDC) doc/psc_part_pins.csv $(stage_inputs.$(word 2,$(subst :, ,$(stage)))),$(part_layout_settings)))\
     $(eval .PHONY: $(word 2,$(subst :, ,$(stage))))\
     $(eval $(word 2,$(subst :, ,$(stage))): $(PART)/$(word 1,$(subst :, ,$(stage))).odb)\
     $(eval previous := $(word 1,$(subst :, ,$(stage)))))

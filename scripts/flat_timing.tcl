@@ -147,6 +147,9 @@ foreach line [split $text \n] {
                 if {[get_full_name $start] ni $async_inputs} { fail "$name is unconstrained in $mode" }
             }
         }
+        "unclocked register*" {
+            if {![string match *spare_c*_flop/CLK $name]} { fail "constraints of $mode: $kind: $name" }
+        }
         default { fail "constraints of $mode: $kind: $name" }
     }
 }
@@ -253,15 +256,21 @@ foreach part $parts {
 foreach part $parts {
     set enables {}
     set gates [get_cells -quiet -filter "ref_name =~ ICG*" $part/*]
+    set spare_enables 0
     foreach pin [concat [dict get $data_pins $part] [get_pins -quiet -of_objects $gates]] {
-        if {[get_property $pin lib_pin_name] eq "SE"} { lappend enables $pin }
+        if {[get_property $pin lib_pin_name] ne "SE"} continue
+        if {[string match */spare_c*_flop/SE [get_full_name $pin]]} {
+            incr spare_enables
+            continue
+        }
+        lappend enables $pin
     }
     set timed 0
     foreach pin $enables {
         set slack [get_property $pin slack_max]
         if {[string is double -strict $slack] && abs($slack) < 1e20} { incr timed }
     }
-    lappend summary [format "scan_enable_timed_%s %d of %d" $part $timed [llength $enables]]
+    lappend summary [format "scan_enable_timed_%s %d of %d, %d tied spare enables apart" $part $timed [llength $enables] $spare_enables]
     if {$mode eq "shift"} {
         if {![llength $enables] || $timed != [llength $enables]} {
             fail "$timed of [llength $enables] scan enables of $part are timed in shift"

@@ -105,10 +105,25 @@ proc read_constraints {} {
     source $::platform_dir/setRC.tcl
 }
 
+# The spare flip-flops' clocks are tied low, so that they alone are unclocked.
+proc spare_clock_pin {name} {
+    string match spare_c*_flop/CLK $name
+}
+
+proc check_setup_clean {what} {
+    with_output_to_variable text { check_setup -verbose }
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} continue
+        if {[regexp {^\s+(\S+)$} $line -> name] && [string match "unclocked register*" $kind] && [spare_clock_pin $name]} continue
+        if {[string trim $line] ne ""} { error "$what: $line" }
+    }
+}
+
 proc check_constraints {} {
     foreach mode {func shift} {
         set_mode $mode
-        if {![check_setup -verbose]} { error "constraints of mode $mode are incomplete" }
+        check_setup_clean "constraints of mode $mode are incomplete"
     }
     set_mode func
 }

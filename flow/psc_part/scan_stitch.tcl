@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/psc_part/settings.tcl
 
-read_stage $build_dir/3_1_global.odb
+read_stage $build_dir/3_1_spares.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -18,6 +18,7 @@ foreach cell [all_registers -clock [get_clocks clk] -cells] {
     lappend flops [list [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
 }
 foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact -index 0 $flops [$inst getName]] < 0} {
         error "scan flop [$inst getName] is not clocked by clk"
     }

@@ -44,3 +44,19 @@ set scan_chain_end_excludes {*sync*stage1*}
 
 # placement
 set place_density 0.62
+
+# Spares: one set a cluster, drawn from the netlist's mix, about 2% of the logic cells as finally
+# placed, every logic cell within 30 um along x plus y of a whole cluster, and more beside the lane and the
+# return buffers
+set spare_cells {
+    flop SDFHx1_ASAP7_75t_L
+    inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L
+    buf0 BUFx2_ASAP7_75t_L buf1 BUFx2_ASAP7_75t_L
+    nand0 NAND2x1_ASAP7_75t_L nor0 NOR2x1_ASAP7_75t_L
+    aoi0 AOI21x1_ASAP7_75t_L oai0 OAI22x1_ASAP7_75t_L
+    xor0 XOR2x1_ASAP7_75t_L mux0 AO22x1_ASAP7_75t_L ao0 AO32x1_ASAP7_75t_L
+}
+set spare_distance 30.0
+# repair, the clock tree and hold repair add about a tenth more logic cells after the spares stage
+set spare_share 0.022
+set spare_focus {lane u_lane_coord.* return u_return_buffer.*}

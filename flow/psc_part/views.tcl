@@ -19,7 +19,7 @@ strict_queries 1
 read_sdc $::env(SDC_VIEW)
 strict_queries 0
 set_propagated_clock [all_clocks]
-if {![check_setup -verbose]} { error "the view constraints are incomplete" }
+check_setup_clean "the view constraints are incomplete"
 
 write_timing_model -library_name psc_part_$corner -cell_name psc_part $views_dir/psc_part_$corner.lib
 report_clock_latency -digits 1

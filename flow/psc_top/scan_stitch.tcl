@@ -1,6 +1,6 @@
 source flow/psc_top/setup.tcl
 
-read_stage $build_dir/3_1_global.odb
+read_stage $build_dir/3_1_spares.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -23,6 +23,7 @@ foreach clock {clk pclk} {
     }
 }
 foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain [$inst getName]]} {
         error "scan flop [$inst getName] is clocked by neither clk nor pclk"
     }

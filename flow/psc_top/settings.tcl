@@ -58,3 +58,23 @@ set async_inputs {rst_n presetn}
 
 # placement
 set place_density 0.60
+
+# Spares: one set a cluster, drawn from the netlist's mix, about 2% of the logic cells as finally
+# placed, every logic cell within 30 um along x plus y of a whole cluster, and more beside the APB registers
+# and status copies, the AXI read master, the coalescer and the scheduler
+set spare_cells {
+    flop SDFHx1_ASAP7_75t_L
+    inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L
+    buf0 BUFx2_ASAP7_75t_L buf1 BUFx2_ASAP7_75t_L
+    nand0 NAND2x1_ASAP7_75t_L nor0 NOR2x1_ASAP7_75t_L
+    oai0 OAI21x1_ASAP7_75t_L xor0 XOR2x1_ASAP7_75t_L
+    mux0 AO22x1_ASAP7_75t_L ao0 AO32x1_ASAP7_75t_L
+}
+set spare_distance 30.0
+# repair, the clock tree and hold repair add about a tenth more logic cells after the spares stage
+set spare_share 0.022
+set spare_focus {apb u_apb_regs.* axi u_axi_read.* coalescer u_coalescer.* scheduler u_tile_sched.*}
+
+# the revision field's ties, a pair for each bit of the low byte of ID, and the value it reads
+set revision_prefix u_apb_regs.u_revision.
+set revision_value 0x02

@@ -46,6 +46,9 @@ proc check_top_constraints {} {
                         if {$start_name ni $::async_inputs} { error "mode $mode: $name is unconstrained" }
                     }
                 }
+                "unclocked register*" {
+                    if {![spare_clock_pin $name]} { error "mode $mode: $kind: $name" }
+                }
                 default { error "mode $mode: $kind: $name" }
             }
         }
