@@ -1,7 +1,5 @@
-# Spare clusters after global placement. Each cluster holds the level's set of spares, every input
-# tied low by a tie cell of its own cluster and every output open, placed FIRM on free sites so
-# that the legalizer moves the logic around them. The clusters first cover every logic cell within
-# the coverage radius, then the rest of the budget goes to the units where a fix is likely.
+# Spare clusters go in after global placement, FIRM, so that the legalizer moves the logic
+# around them.
 
 proc spare_center {inst} {
     set box [$inst getBBox]
