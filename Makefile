@@ -246,3 +246,4 @@ include flow/signoff.mk
 include flow/pins.mk
 include flow/accounting.mk
 include flow/hold.mk
+include flow/spares.mk

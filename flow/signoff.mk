@@ -111,9 +111,9 @@ HANDOFF_FLAT_REPORTS := summary.txt paths.rpt crossbar.rpt $(foreach part,0 1 2 
     $(foreach interface,$(FLAT_INTERFACES),interface_$(word 1,$(subst :, ,$(interface))).rpt)
 HANDOFF_FILES := doc/integration.rst doc/plan.rst constraints_check.txt \
     $(addprefix psc_part/,psc_part.gds psc_part.v psc_part.spef psc_part.lef $(foreach corner,$(PART_CORNERS),psc_part_$(corner).lib) \
-        $(foreach mode,$(HANDOFF_MODES),psc_part_$(mode).sdc) psc_part_pins.csv psc_part_scan_chains.txt psc_part_power.toml) \
+        $(foreach mode,$(HANDOFF_MODES),psc_part_$(mode).sdc) psc_part_pins.csv psc_part_scan_chains.txt psc_part_spares.txt psc_part_power.toml) \
     $(addprefix psc_top/,psc_top.gds psc_top.v psc_top.spef psc_top.lef $(foreach corner,$(PART_CORNERS),psc_top_$(corner).lib) \
-        $(foreach mode,$(HANDOFF_MODES),psc_top_$(mode).sdc) psc_top_pins.csv psc_top_scan_chains.txt psc_top_power.toml \
+        $(foreach mode,$(HANDOFF_MODES),psc_top_$(mode).sdc) psc_top_pins.csv psc_top_scan_chains.txt psc_top_spares.txt psc_top_power.toml \
         clock_insertion.txt) \
     $(foreach run,$(HANDOFF_FLAT_RUNS),$(addprefix flat_timing/$(run)/,$(HANDOFF_FLAT_REPORTS)))
 
@@ -131,7 +131,7 @@ handoff_check = missing=0; \
 # sign-off configuration.
 .PHONY: handoff handoff-fails
 handoff: part-final part-views top-routed top-views pin-table flat-timing clock-insertion scan-chain-tables handoff-constraints \
-    $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef
+    spare-check $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/doc $(HANDOFF)/psc_part $(HANDOFF)/psc_top $(HANDOFF)/flat_timing
 	@cp $(PART)/final.gds $(HANDOFF)/psc_part/psc_part.gds
@@ -141,6 +141,7 @@ handoff: part-final part-views top-routed top-views pin-table flat-timing clock-
 	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_part_$(mode).sdc) $(HANDOFF)/psc_part/
 	@cp $(PINS_DIR)/psc_part_pins.csv $(HANDOFF)/psc_part/
 	@cp $(SCAN_TABLES)/psc_part_scan_chains.txt $(HANDOFF)/psc_part/
+	@cp $(SPARE_DIR)/psc_part.txt $(HANDOFF)/psc_part/psc_part_spares.txt
 	@cp signoff/psc_part_power.toml $(HANDOFF)/psc_part/psc_part_power.toml
 	@cp $(TOP)/final.gds $(HANDOFF)/psc_top/psc_top.gds
 	@cp $(TOP)/final.v $(HANDOFF)/psc_top/psc_top.v
@@ -149,6 +150,7 @@ handoff: part-final part-views top-routed top-views pin-table flat-timing clock-
 	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_top_$(mode).sdc) $(HANDOFF)/psc_top/
 	@cp $(PINS_DIR)/psc_top_pins.csv $(HANDOFF)/psc_top/
 	@cp $(SCAN_TABLES)/psc_top_scan_chains.txt $(HANDOFF)/psc_top/
+	@cp $(SPARE_DIR)/psc_top.txt $(HANDOFF)/psc_top/psc_top_spares.txt
 	@{ echo "# the [power] table of signoff/psc_top.toml, the feed points of the top's sign-off"; \
 	    sed -n '/^\[power\]/,/^$$/p' signoff/psc_top.toml; } > $(HANDOFF)/psc_top/psc_top_power.toml
 	@grep -q "^sources.VDD" $(HANDOFF)/psc_top/psc_top_power.toml && grep -q "^sources.VSS" $(HANDOFF)/psc_top/psc_top_power.toml || \

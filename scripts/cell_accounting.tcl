@@ -66,8 +66,12 @@ proc unit_of {name} {
     return $prefix
 }
 
-# class of every cell: unit flip-flop, clock gate or macro, partition, physical, tie, added
-# kind, or synthesized logic, which the walk below places
+# Spare cells and their tie cells, which layout adds in clusters, are known by their names. They
+# belong to no unit, and sit in the level's total, as in the stage's own report.
+set spare_name {^spare_c[0-9][0-9]_}
+
+# class of every cell: unit flip-flop, clock gate or macro, partition, physical, spare, tie,
+# added kind, or synthesized logic, which the walk below places
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
     set master [$inst getMaster]
@@ -83,6 +87,12 @@ foreach inst [$block getInsts] {
         set class($name) [list physical "tap and end cells"]
     } elseif {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $master_name]} {
         set class($name) [list physical "fill and decap cells"]
+    } elseif {[regexp $spare_name $name]} {
+        if {[string match TIE* $master_name]} {
+            set class($name) [list spare "spare tie cells" logic]
+        } else {
+            set class($name) [list spare "spare cells" [expr {[$master isSequential] ? "flop" : "logic"}]]
+        }
     } elseif {[string match TIE* $master_name]} {
         set class($name) [list added "tie cells"]
     } elseif {[$master isSequential]} {
@@ -144,7 +154,7 @@ proc forward {inst} {
                 }
                 macro { lappend found $unit }
                 partition { lappend found partitions }
-                physical {}
+                physical - spare {}
                 default { lappend found {*}[forward $load_inst] }
             }
         }
@@ -164,7 +174,7 @@ proc scan_units {inst} {
             lassign $::class([plain_name $load_inst]) kind unit
             switch -- $kind {
                 flop { if {[[$load getMTerm] getName] eq "SI"} { lappend found $unit } }
-                gate - macro - partition - physical {}
+                gate - macro - partition - physical - spare {}
                 default { lappend found {*}[scan_units $load_inst] }
             }
         }
@@ -190,7 +200,7 @@ proc backward {inst} {
             lassign $::class([plain_name $driver_inst]) kind unit
             switch -- $kind {
                 flop - gate - macro { lappend found $unit }
-                partition - physical {}
+                partition - physical - spare {}
                 default { lappend found {*}[backward $driver_inst] }
             }
         }
@@ -233,8 +243,9 @@ foreach inst [$block getInsts] {
 
 # counts by row and column
 set physical_rows [list "tap and end cells" "fill and decap cells"]
+set spare_rows [list "spare cells" "spare tie cells"]
 set rows [concat [list $level] $units [list $shared_row partitions] [dict keys $added_kinds] [list "tie cells"]]
-foreach row [concat $rows $physical_rows] {
+foreach row [concat $rows $spare_rows $physical_rows] {
     foreach column {flop gate logic macro} { set count($row,$column) 0 }
 }
 foreach name [array names class] {
@@ -243,6 +254,7 @@ foreach name [array names class] {
         partition - macro { incr count($row,macro) }
         flop - gate - logic { incr count($row,$kind) }
         added - physical { incr count($row,logic) }
+        spare { incr count($row,[lindex $class($name) 2]) }
     }
 }
 
@@ -253,8 +265,9 @@ foreach unit $units {
     }
 }
 
-# Rows of layout kinds that a stage lacks are left out. The total is of standard cells, as in the
-# stage's own report, so taps, end caps and fill stand below it.
+# Rows of layout kinds that a stage lacks are left out. The total is of the level's own cells, and
+# the spare cells follow it, in every layout even when there are none. The total with them is of
+# standard cells, as in the stage's own report, so taps, end caps and fill stand below it.
 set format "%-34s %10s %10s %10s %10s %10s"
 set lines [list "cell accounting of $level in $source" \
                [format $format row flip-flops "clock gates" other cells macros]]
@@ -267,8 +280,20 @@ foreach row $rows {
 }
 set cells [expr {$total(flop) + $total(gate) + $total(logic)}]
 lappend lines [format $format total $total(flop) $total(gate) $total(logic) $cells $total(macro)]
-if {$cells != $level_total} { fail "the rows sum to $cells cells, the level's total in $total_report is $level_total" }
-set listed [expr {$cells + $total(macro)}]
+set spare_cells 0
+foreach row $spare_rows {
+    set row_cells [expr {$count($row,flop) + $count($row,logic)}]
+    if {$row_cells == 0 && ![info exists ::env(ACCOUNT_ODB)]} continue
+    lappend lines [format $format $row $count($row,flop) - $count($row,logic) $row_cells -]
+    incr spare_cells $row_cells
+}
+if {$spare_cells || [info exists ::env(ACCOUNT_ODB)]} {
+    lappend lines [format $format "total with spare cells" - - - [expr {$cells + $spare_cells}] -]
+}
+if {$cells + $spare_cells != $level_total} {
+    fail "the rows sum to [expr {$cells + $spare_cells}] cells, the level's total in $total_report is $level_total"
+}
+set listed [expr {$cells + $spare_cells + $total(macro)}]
 foreach row $physical_rows {
     if {$count($row,logic) == 0} continue
     lappend lines [format $format "$row, not counted" - - $count($row,logic) - -]

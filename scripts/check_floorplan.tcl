@@ -250,9 +250,15 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
     }
     lappend lengths $length
 }
+# spare flops stand apart, tied and in no chain, as the spare check on the final layout shows
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
+    if {[string match spare_c* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {![dict exists $chained [$inst getName]]} { fail "scan flop [$inst getName] is in no chain" }
     if {![dict exists $enable_loads [$inst getName]]} { fail "scan flop [$inst getName] is not enabled by scan_en" }
@@ -267,8 +273,8 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
     fail "chains are unbalanced: $lengths"
 }
 
-puts [format "outline %.3f x %.3f um, aspect %.3f, utilization %.2f%%, %d banks, chains %s of %d scan flops" \
-    [um $width] [um $height] $aspect $utilization [llength $banks] $lengths $flops]
+puts [format "outline %.3f x %.3f um, aspect %.3f, utilization %.2f%%, %d banks, chains %s of %d scan flops, %d spare flops apart" \
+    [um $width] [um $height] $aspect $utilization [llength $banks] $lengths $flops $spare_flops]
 if {$failures} {
     puts "floorplan check: $failures failures"
     exit 1

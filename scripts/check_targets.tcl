@@ -40,9 +40,12 @@ proc read_layout {path} {
 
 proc um {value} { expr {$value / double($::dbu)} }
 
-# Standard cells are logic cells or physical ones (fill, decap, taps and end caps), and the
-# flavour comes from the kit's name suffix. Sequential cells, clock gates included, and macros
-# are listed by name, so that a placement can be matched to its final layout.
+# Standard cells are logic cells, spare cells or physical ones (fill, decap, taps and end caps),
+# and the flavour comes from the kit's name suffix. Spare cells and their tie cells are known by
+# their names. Sequential cells, clock gates and spare flops included, and macros are listed by
+# name, so that a placement can be matched to its final layout.
+set spare_name {^spare_c[0-9][0-9]_}
+
 proc census {block} {
     set logic 0
     set logic_slvt 0
@@ -55,6 +58,10 @@ proc census {block} {
     set flops 0
     set plain {}
     set registers {}
+    set spares 0
+    set spare_ties 0
+    set spare_flops 0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -76,6 +83,19 @@ proc census {block} {
             continue
         }
         if {$type in {CORE_SPACER CORE_ANTENNACELL}} continue
+        if {[regexp $::spare_name [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            if {[string match TIE* [$master getName]]} {
+                incr spare_ties
+                continue
+            }
+            incr spares
+            if {[$master isSequential]} {
+                lappend registers [$inst getName]
+                incr spare_flops
+            }
+            continue
+        }
         incr logic
         incr logic_slvt $slvt
         set logic_area [expr {$logic_area + $area}]
@@ -91,6 +111,7 @@ proc census {block} {
     return [dict create logic $logic logic_slvt $logic_slvt cells $cells cells_slvt $cells_slvt \
                 unknown [lsort -unique $unknown] logic_area $logic_area tap_area $tap_area \
                 macro_area $macro_area flops $flops plain $plain registers [lsort $registers] \
+                spares $spares spare_ties $spare_ties spare_flops $spare_flops spare_area $spare_area \
                 core_area [expr {[um [$core dx]] * [um [$core dy]]}] \
                 die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
                 core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
@@ -125,13 +146,16 @@ proc scan_verdict {name counts} {
     }
     set figure [format "%d of %d flops without scan" [llength $plain] [dict get $counts flops]]
     if {[llength $plain]} { append figure " ([lrange $plain 0 1])" }
+    append figure [format ", %d spare flops apart" [dict get $counts spare_flops]]
     verdict $name $figure "every flop a scan flop" [expr {![llength $plain]}]
 }
 
 proc describe {what path counts} {
-    puts [format "%s: %s, %.3f x %.3f um, %d logic cells, %d fill, tap and decap cells, %.0f um2 of macros" \
+    set spare_cells [expr {[dict get $counts spares] + [dict get $counts spare_ties]}]
+    puts [format "%s: %s, %.3f x %.3f um, %d logic cells, %d spare cells and %d of their tie cells (%.1f um2), %d fill, tap and decap cells, %.0f um2 of macros" \
               $what $path [dict get $counts width] [dict get $counts height] [dict get $counts logic] \
-              [expr {[dict get $counts cells] - [dict get $counts logic]}] [dict get $counts macro_area]]
+              [dict get $counts spares] [dict get $counts spare_ties] [dict get $counts spare_area] \
+              [expr {[dict get $counts cells] - [dict get $counts logic] - $spare_cells}] [dict get $counts macro_area]]
 }
 
 # partition, final layout
@@ -158,11 +182,13 @@ if {[catch {census [read_layout $placed_path]} placed]} {
 
 # The core is sized for 53% at placement (cells, taps and banks over the core), with no margin
 # set for growth after it, so the placement is judged and the final figure, without taps, fill
-# and decap, is printed beside it.
+# and decap, is printed beside it. Spare cells occupy the core, so the judged figure holds them,
+# and the figure without them is printed beside it.
 set limit [format "%.0f%% +-%.1f at placement" $target_utilization $utilization_tolerance]
 set final_figure ""
 if {$part ne {}} {
-    set final_utilization [share [expr {[dict get $part logic_area] + [dict get $part macro_area]}] [dict get $part core_area]]
+    set final_utilization [share [expr {[dict get $part logic_area] + [dict get $part spare_area] + [dict get $part macro_area]}] \
+                               [dict get $part core_area]]
     set final_figure [format "%.2f%% final" $final_utilization]
 }
 if {$part eq {}} {
@@ -173,10 +199,11 @@ if {$part eq {}} {
           [dict get $part registers] ne [dict get $placed registers]} {
     not_measured partition_utilization $limit "$final_figure, placement of another netlist"
 } else {
-    set placed_utilization [share [expr {[dict get $placed logic_area] + [dict get $placed tap_area] + [dict get $placed macro_area]}] \
-                                [dict get $placed core_area]]
-    verdict partition_utilization [format "%.2f%% placed, %s" $placed_utilization $final_figure] $limit \
-        [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}]
+    set placed_area [expr {[dict get $placed logic_area] + [dict get $placed tap_area] + [dict get $placed macro_area]}]
+    set placed_utilization [share [expr {$placed_area + [dict get $placed spare_area]}] [dict get $placed core_area]]
+    set without_spares [share $placed_area [dict get $placed core_area]]
+    verdict partition_utilization [format "%.2f%% placed, %.2f%% without spares, %s" $placed_utilization $without_spares $final_figure] \
+        $limit [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}]
 }
 
 # aspect ratio of the final outline
@@ -220,8 +247,8 @@ proc widest_gap {low high intervals} {
 }
 
 # Between each pair of facing partitions, the widest strip along the channel that holds no top
-# cell (taps, fill, decap and end caps aside), as at placement. The east-west arm is a plain
-# channel by design, so its whole width counts too.
+# cell (taps, fill, decap, end caps and spare cells aside), as at placement. The east-west arm is
+# a plain channel by design, so its whole width counts too.
 set limit [format "at most %.0f um" $max_channel]
 if {$top eq {}} {
     not_measured channel_width $limit $top_error
@@ -233,6 +260,7 @@ if {$top eq {}} {
         set master [$inst getMaster]
         set type [$master getType]
         if {[$master getName] eq "psc_part" || $type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} continue
+        if {[regexp $spare_name [$inst getName]]} continue
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
         lappend cells [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]

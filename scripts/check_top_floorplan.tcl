@@ -345,11 +345,17 @@ dict for {chain clock} $chain_clocks {
 
 # every scan flop is in a chain
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_c* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 set chained [tcl::mathop::+ {*}$lengths]
-verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in the top chains"
+verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in the top chains, $spare_flops spare flops apart"
 
 # partition chains reach their own ports, through buffers only
 set faults {}

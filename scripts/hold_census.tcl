@@ -58,12 +58,12 @@ def_cells $placed_def placed
 # of another step, so that a hold cell under a strange name stops the census.
 set hold_pattern {^hold(_input)?[0-9]*$}
 # A functional ECO adds copies of synthesized logic under the prefix eco_, and new registers
-# under the names that synthesis gives registers.
-set added_patterns {
-    {^clkbuf_} {\.clock_buffer[0-9]+$} {^port_} {^input[0-9]+$} {^output[0-9]+$}
-    {^rebuffer[0-9]+$} {^load_slew[0-9]+$} {^max_length[0-9]+$} {^remap[0-9]+$}
-    {^eco__[0-9]+_$} {\$_[A-Z0-9_]*DFF[A-Z0-9_]*_$}
-}
+# under the names that synthesis gives registers. Spare cells carry the names of their clusters.
+set spare_name {^spare_c[0-9][0-9]_}
+set added_patterns [list \
+    {^clkbuf_} {\.clock_buffer[0-9]+$} {^port_} {^input[0-9]+$} {^output[0-9]+$} \
+    {^rebuffer[0-9]+$} {^load_slew[0-9]+$} {^max_length[0-9]+$} {^remap[0-9]+$} \
+    {^eco__[0-9]+_$} {\$_[A-Z0-9_]*DFF[A-Z0-9_]*_$} $spare_name]
 set hold_cells {}
 set added 0
 foreach inst [$block getInsts] {
@@ -406,10 +406,12 @@ foreach {endpoint end} $endpoint_objects {
 }
 
 # Every scan connection, with hold cells or without, by the relation of its two registers: the
-# register or port that drives each scan input, through hold cells and buffers.
+# register or port that drives each scan input, through hold cells and buffers. Spare flops, whose
+# scan inputs are tied, are in no chain.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+    if {[regexp $spare_name [plain [$inst getName]]]} continue
     set iterm [$inst findITerm SI]
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
@@ -487,12 +489,13 @@ foreach inst $hold_cells {
 set total [llength $hold_cells]
 set endpoint_total [dict size $endpoint_objects]
 
-# standard cells and their area, taps, fill and macros aside
+# standard cells and their area, taps, fill, spare cells and macros aside
 set cell_count 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+    if {[regexp $spare_name [plain [$inst getName]]]} continue
     incr cell_count
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
 }

@@ -72,6 +72,9 @@ proc next_stage {net} {
     return ""
 }
 
+# spare flops are known by their names and belong to no chain
+set spare_name {^spare_c[0-9][0-9]_}
+
 set rows {}
 set port_rows {}
 dict for {chain record} [lsort -stride 2 -integer -index 0 $recorded] {
@@ -88,6 +91,7 @@ dict for {chain record} [lsort -stride 2 -integer -index 0 $recorded] {
         switch [lindex $stage 0] {
             flop {
                 set inst [lindex $stage 1]
+                if {[regexp $spare_name [$inst getName]]} { error "spare flop [$inst getName] is in chain $chain" }
                 lappend flops [$inst getName]
                 incr length
                 incr inversions
@@ -143,15 +147,21 @@ foreach bterm [$block getBTerms] {
     puts "chain $chain: clk, $part_length flops in [$inst getName] chain $part_chain, $inversions inversions"
 }
 
-# every scan flop belongs to a chain
+# every scan flop belongs to a chain, the spare flops aside
 set total 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[regexp $spare_name [$inst getName]]} {
+        incr spares
+    } else {
+        incr total
+    }
 }
 set chained 0
 dict for {chain record} $recorded { incr chained [dict get $record length] }
 if {$total != $chained} { error "$total scan flops, $chained in chains" }
-puts "scan flops: $total, all in chains"
+puts "scan flops: $total, all in chains, and $spares spare flops in none"
 
 set table [open $::env(TABLE_OUT) w]
 foreach chain [lsort -integer [dict keys $rows]] { puts $table [dict get $rows $chain] }

@@ -48,6 +48,7 @@ step status_bench make THREADS="$jobs" status-bench status-bench-fails
 step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
 step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails scan-enable-views scan-enable-views-fails
 step targets make THREADS="$jobs" check-targets
+step spares make THREADS="$jobs" spare-check spare-check-fails spare-check-revision-fails spare-leakage
 step latency_routed make THREADS="$jobs" latency-routed
 step pin_table make THREADS="$jobs" pin-table pin-table-fails
 step exceptions make THREADS="$jobs" exception-endpoints exception-endpoints-fails

@@ -1,0 +1,99 @@
+# spare cells of both levels on their final layouts against each level's settings, and a bad case
+# on the partition that must fail
+SPARE_DIR := $(BUILD)/checks/spares
+SPARE_PART_DEF ?= $(PART)/final.def
+SPARE_TOP_DEF ?= $(TOP)/final.def
+SPARE_BAD_CASE := tests/cases/spares_bad.tcl
+SPARE_RUN = $(VIEWER_RUN) scripts/check_spares.tcl
+
+spare_part_env = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(PART_MACROS)' SPARE_SETTINGS=flow/psc_part/settings.tcl
+spare_top_env = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(TOP_MACROS)' PART_LEF=$(PART_VIEW_LEF) \
+    SPARE_SETTINGS=flow/psc_top/settings.tcl
+
+# the final stage writes its DEF beside its database
+$(PART)/final.def $(TOP)/final.def: %.def: %.odb ;
+
+# runs the check on one level and stops unless it passed to its last line
+# $(call spare_check,LEVEL,SETTINGS,DEF)
+define spare_check
+	@mkdir -p $(SPARE_DIR)
+	@$(2) SPARE_DEF=$(3) SPARE_REPORT=$(SPARE_DIR)/$(1).txt $(SPARE_RUN) > $(SPARE_DIR)/$(1).log 2>&1; \
+	    status=$$?; grep "^FAIL\|^worst distance\|^[0-9]* clusters\|^spare check:" $(SPARE_DIR)/$(1).log; \
+	    grep -qx "spare check: 0 failures" $(SPARE_DIR)/$(1).log && [ $$status -eq 0 ] || \
+	    { grep -q "^spare check:" $(SPARE_DIR)/$(1).log || tail -5 $(SPARE_DIR)/$(1).log; \
+	      echo "the spare check of $(1) failed, log in $(SPARE_DIR)/$(1).log"; exit 1; }
+	@echo "the spare check of $(1) passed, report in $(SPARE_DIR)/$(1).txt"
+endef
+
+.PHONY: spare-check spare-check-part spare-check-top spare-check-fails
+spare-check: spare-check-part spare-check-top
+
+spare-check-part: $(SPARE_PART_DEF) scripts/check_spares.tcl flow/psc_part/settings.tcl
+	$(call spare_check,psc_part,$(spare_part_env),$(SPARE_PART_DEF))
+
+spare-check-top: $(SPARE_TOP_DEF) $(PART_VIEW_LEF) scripts/check_spares.tcl flow/psc_top/settings.tcl
+	$(call spare_check,psc_top,$(spare_top_env),$(SPARE_TOP_DEF))
+
+# The bad case moves a spare input onto a logic net and joins a spare output to a logic net, in
+# the first cluster, deletes a member of the second and puts the spare flop of the third on the
+# clock. The check must fail on each of the four.
+spare_bad_fails := \
+    'input .* is on net .*, not on a tie net of cluster' \
+    'output .* is not open' \
+    'cluster c[0-9]* is incomplete' \
+    'input .*/CLK is on the clock tree'
+
+spare-check-fails: $(SPARE_PART_DEF) $(SPARE_BAD_CASE) scripts/check_spares.tcl flow/psc_part/settings.tcl
+	@mkdir -p $(SPARE_DIR)
+	@if $(spare_part_env) SPARE_DEF=$(SPARE_PART_DEF) SPARE_MUTATION=$(SPARE_BAD_CASE) SPARE_REPORT=$(SPARE_DIR)/psc_part_bad.txt \
+	    $(SPARE_RUN) > $(SPARE_DIR)/psc_part_bad.log 2>&1; then \
+	    echo "the spare check passed the bad case"; exit 1; fi
+	@grep -q "^spare check: [1-9][0-9]* failures" $(SPARE_DIR)/psc_part_bad.log || \
+	    { tail -5 $(SPARE_DIR)/psc_part_bad.log; echo "the spare check did not run to its end on the bad case"; exit 1; }
+	@grep "^bad case:" $(SPARE_DIR)/psc_part_bad.log
+	@for pattern in $(spare_bad_fails); do \
+	    grep -m1 "^FAIL: $$pattern" $(SPARE_DIR)/psc_part_bad.log || \
+	        { grep "^FAIL" $(SPARE_DIR)/psc_part_bad.log | head; echo "the spare check gave no failure '$$pattern' on the bad case"; exit 1; }; \
+	done
+	@echo "the spare check rejects the bad case on all four faults, as it must"
+
+# The revision bad case moves bit 0 to its other tie, as a metal fix would, and bit 1's tie away
+# from its twin. The check must read the new value and see the pair apart.
+spare_revision_fails := \
+    'the revision field reads 0x03, not 0x02' \
+    'revision bit 1: its ties do not stand side by side in one row'
+
+.PHONY: spare-check-revision-fails
+spare-check-revision-fails: $(SPARE_TOP_DEF) $(PART_VIEW_LEF) tests/cases/spares_revision_bad.tcl scripts/check_spares.tcl flow/psc_top/settings.tcl
+	@mkdir -p $(SPARE_DIR)
+	@if $(spare_top_env) SPARE_DEF=$(SPARE_TOP_DEF) SPARE_MUTATION=tests/cases/spares_revision_bad.tcl \
+	    SPARE_REPORT=$(SPARE_DIR)/psc_top_revision_bad.txt $(SPARE_RUN) > $(SPARE_DIR)/psc_top_revision_bad.log 2>&1; then \
+	    echo "the spare check passed the revision bad case"; exit 1; fi
+	@grep -q "^spare check: [1-9][0-9]* failures" $(SPARE_DIR)/psc_top_revision_bad.log || \
+	    { tail -5 $(SPARE_DIR)/psc_top_revision_bad.log; echo "the spare check did not run to its end on the revision bad case"; exit 1; }
+	@grep "^bad case:" $(SPARE_DIR)/psc_top_revision_bad.log
+	@for pattern in $(spare_revision_fails); do \
+	    grep -m1 "^FAIL: $$pattern" $(SPARE_DIR)/psc_top_revision_bad.log || \
+	        { grep "^FAIL" $(SPARE_DIR)/psc_top_revision_bad.log | head; echo "the spare check gave no failure '$$pattern' on the revision bad case"; exit 1; }; \
+	done
+	@echo "the spare check rejects the revision bad case on both faults, as it must"
+
+# pictures of both final layouts with the spare clusters marked, for the run record
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_PART_DEF) $(SPARE_TOP_DEF) $(PART_VIEW_LEF) scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(SPARE_PART_DEF) --lef $(PART_LEFS) --out doc/psc_part_spares.png --scale 4
+	python3 scripts/spare_picture.py --def $(SPARE_TOP_DEF) --lef $(TOP_LEFS) --out doc/psc_top_spares.png --scale 2
+
+# leakage of the spare and tie cells at TT against each level's, for the run record
+.PHONY: spare-leakage
+spare-leakage: $(SPARE_PART_DEF) $(SPARE_TOP_DEF) $(PART_VIEW_LEF) $(PART_VIEW_LIB_TYPICAL) scripts/spare_leakage.tcl
+	@mkdir -p $(SPARE_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(PART_MACROS)' LEAKAGE_DEF=$(SPARE_PART_DEF) LEAKAGE_OUT=$(SPARE_DIR)/psc_part_leakage.txt \
+	    $(VIEWER_RUN) scripts/spare_leakage.tcl > $(SPARE_DIR)/psc_part_leakage.log 2>&1 || \
+	    { tail -5 $(SPARE_DIR)/psc_part_leakage.log; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(TOP_MACROS)' PART_LEF=$(PART_VIEW_LEF) PART_LIB=$(PART_VIEW_LIB_TYPICAL) \
+	    LEAKAGE_DEF=$(SPARE_TOP_DEF) LEAKAGE_OUT=$(SPARE_DIR)/psc_top_leakage.txt \
+	    $(VIEWER_RUN) scripts/spare_leakage.tcl > $(SPARE_DIR)/psc_top_leakage.log 2>&1 || \
+	    { tail -5 $(SPARE_DIR)/psc_top_leakage.log; exit 1; }
+	@echo "psc_part: $$(cat $(SPARE_DIR)/psc_part_leakage.txt)"
+	@echo "psc_top: $$(cat $(SPARE_DIR)/psc_top_leakage.txt)"

@@ -1,0 +1,432 @@
+set failures 0
+set lines {}
+
+proc say {text} {
+    puts $text
+    lappend ::lines $text
+}
+
+proc fail {text} {
+    say "FAIL: $text"
+    incr ::failures
+}
+
+proc finish {} {
+    say "spare check: $::failures failures"
+    if {[info exists ::env(SPARE_REPORT)] && $::env(SPARE_REPORT) ne ""} {
+        file mkdir [file dirname $::env(SPARE_REPORT)]
+        set channel [open $::env(SPARE_REPORT) w]
+        puts $channel [join $::lines \n]
+        close $channel
+    }
+    exit [expr {$::failures ? 1 : 0}]
+}
+
+# inputs
+foreach name {PLATFORM_DIR SPARE_DEF SPARE_SETTINGS SPARE_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+if {$failures} finish
+set platform_dir $::env(PLATFORM_DIR)
+set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach flavour {L SL} { lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+if {[info exists ::env(MACROS)]} {
+    foreach macro $::env(MACROS) { lappend lefs $platform_dir/lef/$macro.lef }
+}
+if {[info exists ::env(PART_LEF)] && $::env(PART_LEF) ne ""} { lappend lefs $::env(PART_LEF) }
+set mutation ""
+if {[info exists ::env(SPARE_MUTATION)] && $::env(SPARE_MUTATION) ne ""} { set mutation $::env(SPARE_MUTATION) }
+foreach file [concat $lefs [list $::env(SPARE_DEF) $::env(SPARE_SETTINGS)] $mutation] {
+    if {![file isfile $file]} { fail "missing file $file" }
+}
+if {$failures} finish
+
+# the convention of the level, read in an interpreter of its own so that no setting clobbers the
+# check's variables
+set settings [interp create]
+if {[catch {$settings eval [list source $::env(SPARE_SETTINGS)]} message]} {
+    fail "$::env(SPARE_SETTINGS) does not load: $message"
+    finish
+}
+foreach name {spare_cells spare_distance} {
+    if {![$settings eval [list info exists $name]]} {
+        fail "$::env(SPARE_SETTINGS) sets no $name"
+    } else {
+        set $name [$settings eval [list set $name]]
+    }
+}
+set revision_prefix ""
+if {[$settings eval {info exists revision_prefix}]} {
+    set revision_prefix [$settings eval {set revision_prefix}]
+    if {![$settings eval {info exists revision_value}]} {
+        fail "$::env(SPARE_SETTINGS) sets revision_prefix but no revision_value"
+    } else {
+        set revision_value [$settings eval {set revision_value}]
+    }
+}
+interp delete $settings
+if {$failures} finish
+if {[catch {dict size $spare_cells} roles] || $roles == 0 || [llength $spare_cells] != 2 * $roles} {
+    fail "spare_cells is no list of distinct roles, each with its master: $spare_cells"
+    finish
+}
+dict for {role master} $spare_cells {
+    if {![regexp {^[a-z]+[0-9]*$} $role] || [regexp {^tie(lo|hi)} $role]} { fail "spare_cells has the role $role, which the naming convention does not allow" }
+}
+if {![string is double -strict $spare_distance] || $spare_distance <= 0} {
+    fail "spare_distance is no distance in um: $spare_distance"
+}
+if {$failures} finish
+set tie_masters {tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
+set tie_fanout 8
+
+# the layout
+foreach lef $lefs { read_lef $lef }
+if {[catch {read_def $::env(SPARE_DEF)} message]} {
+    fail "$::env(SPARE_DEF) does not read: $message"
+    finish
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level [$block getName]
+dict for {role master} [dict merge $spare_cells $tie_masters] {
+    if {[$db findMaster $master] eq "NULL"} { fail "$master of $role is in no library" }
+}
+if {$failures} finish
+say "spare cells of $level in $::env(SPARE_DEF)"
+
+# The bad case runs in a scope of its own on the layout as read.
+if {$mutation ne ""} {
+    if {[catch {apply {{path} { source $path }} $mutation} message]} {
+        fail "the bad case $mutation stops: $message"
+        finish
+    }
+}
+
+# Function of a master: its name without drive strength and flavour, so that NAND2x1 and
+# NAND2x2 count as the same function.
+proc function_of {master} {
+    if {[regexp {^(.+?)x(p?[0-9]+)f?_ASAP7_75t_(SL|L|R)$} $master -> function]} { return $function }
+    return $master
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / (2.0 * $::dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $::dbu)}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc signal_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne $direction} continue
+        lappend found $iterm
+    }
+    return $found
+}
+
+# the clock tree or scan chain that a net is part of, if any
+proc net_kind {net} {
+    if {[$net getSigType] eq "CLOCK"} { return clock }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_* [$bterm getName]]} { return scan }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]]} continue
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "GCLK"} { return clock }
+        if {[[$inst getMaster] isSequential] && [$mterm getName] in {SI SE}} { return scan }
+    }
+    return logic
+}
+
+# spares by cluster, and logic cells
+set spare_name {^spare_c([0-9][0-9])_(.+)$}
+set clusters {}
+set logic {}
+set unplaced 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![string match spare_* $name]} {
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} continue
+        if {![$inst isPlaced]} {
+            incr unplaced
+            continue
+        }
+        lappend logic $inst
+        continue
+    }
+    if {![regexp $spare_name $name -> cluster role]} {
+        fail "cell $name ($master_name) takes a spare's name outside the pattern spare_cNN_role"
+        continue
+    }
+    if {[regexp {^tielo[0-9]+$} $role]} {
+        set wanted [dict get $tie_masters tielo]
+    } elseif {$role eq "tiehi0"} {
+        set wanted [dict get $tie_masters tiehi]
+    } elseif {[dict exists $spare_cells $role]} {
+        set wanted [dict get $spare_cells $role]
+    } else {
+        fail "spare $name has the role $role, which spare_cells does not list"
+        continue
+    }
+    dict set clusters $cluster members $role [list $inst $wanted]
+}
+if {$unplaced} { fail "$unplaced logic cells are not placed" }
+if {![llength $logic]} { fail "no logic cells in $level" }
+if {![dict size $clusters]} {
+    fail "no spare cells in $level"
+    finish
+}
+
+# each cluster: roles, ties, connections and placement
+set complete {}
+set notes {}
+set by_master {}
+foreach cluster [lsort [dict keys $clusters]] {
+    set members [dict get $clusters $cluster members]
+    set faults {}
+    set missing {}
+    foreach role [dict keys $spare_cells] {
+        if {![dict exists $members $role]} { lappend missing $role }
+    }
+    if {![dict exists $members tiehi0]} { lappend missing tiehi0 }
+    if {![llength [lsearch -all -regexp [dict keys $members] {^tielo[0-9]+$}]]} { lappend missing tielo }
+
+    set ties 0
+    set spares 0
+    dict for {role entry} $members {
+        lassign $entry inst wanted
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        dict incr by_master $master
+        set is_tie [regexp {^tie} $role]
+        if {$is_tie} { incr ties } else { incr spares }
+
+        if {[function_of $master] ne [function_of $wanted]} {
+            fail "$name is a $master, not of the function of $wanted"
+            lappend missing $role
+        } elseif {$master ne $wanted} {
+            lappend notes "$name is a $master, where the settings give $wanted"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            fail "$name is [$inst getPlacementStatus], not FIRM or FIXED"
+            lappend faults "$role [string tolower [$inst getPlacementStatus]]"
+        }
+
+        # inputs: each on a net that a tie cell of the cluster drives alone
+        foreach iterm [signal_iterms $inst INPUT] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                fail "input [pin_name $iterm] is unconnected"
+                lappend faults "$role input open"
+                continue
+            }
+            set drivers {}
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName] }
+            }
+            if {[llength $drivers] == 1 && ![llength [$net getBTerms]] &&
+                [regexp "^spare_c${cluster}_tie(lo\[0-9\]+|hi0)\$" [lindex $drivers 0]]} continue
+            switch -- [net_kind $net] {
+                clock { fail "input [pin_name $iterm] is on the clock tree (net [$net getName])" }
+                scan { fail "input [pin_name $iterm] is in a scan chain (net [$net getName])" }
+                default { fail "input [pin_name $iterm] is on net [$net getName], not on a tie net of cluster $cluster" }
+            }
+            lappend faults "$role input not tied"
+        }
+
+        # outputs: open, except the tie-low cells, which drive inputs of the cluster's own spares
+        foreach iterm [signal_iterms $inst OUTPUT] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set others {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} { lappend others [pin_name $other] }
+            }
+            set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+            if {![regexp {^tielo} $role]} {
+                if {[llength $others] || [llength $ports]} {
+                    fail "output [pin_name $iterm] is not open: net [$net getName] reaches [lrange [concat $others $ports] 0 3]"
+                    lappend faults "$role output connected"
+                }
+                continue
+            }
+            if {[llength $ports]} {
+                fail "tie net [$net getName] of $name has the port [lindex $ports 0]"
+                lappend faults "$role tie net on a port"
+            }
+            set loads 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set load [[$other getInst] getName]
+                if {[$other isInputSignal] && [regexp "^spare_c${cluster}_(.+)\$" $load -> load_role] && ![regexp {^tie} $load_role]} {
+                    incr loads
+                } else {
+                    fail "tie $name drives [pin_name $other], which is no input of a spare of cluster $cluster"
+                    lappend faults "$role drives other pins"
+                }
+            }
+            if {$loads > $tie_fanout} {
+                fail "tie $name drives $loads spare inputs, more than $tie_fanout"
+                lappend faults "$role over $tie_fanout loads"
+            }
+        }
+    }
+
+    foreach role $missing {
+        if {$role eq "tielo"} {
+            lappend faults "no tie-low cell"
+        } elseif {$role in [dict keys $members]} {
+            lappend faults "$role of another function"
+        } else {
+            lappend faults "no $role"
+        }
+    }
+    if {[llength $missing]} { fail "cluster c$cluster is incomplete: [join [lsort -unique $missing] {, }] missing" }
+
+    # extent of the cluster for the distance: extremes of x+y and x-y over its members
+    set xs {}
+    set ys {}
+    set sums {}
+    set differences {}
+    dict for {role entry} $members {
+        lassign [centre [lindex $entry 0]] x y
+        lappend xs $x
+        lappend ys $y
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set status [expr {[llength $faults] ? [join [lsort -unique $faults] {, }] : "complete"}]
+    dict set clusters $cluster row [list c$cluster $x $y $spares $ties $status]
+    if {![llength $faults]} {
+        lappend complete [list c$cluster [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+                              [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    }
+}
+foreach note $notes { say "note: $note" }
+
+# spares by master
+say ""
+set format "%-24s %-8s %6s %10s"
+say [format $format master function cells "area um2"]
+set spare_total 0
+set tie_total 0
+set spare_area 0.0
+set tie_area 0.0
+foreach master [lsort [dict keys $by_master]] {
+    set count [dict get $by_master $master]
+    set cell [$db findMaster $master]
+    set area [expr {$count * [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+    say [format "$format" $master [function_of $master] $count [format %.2f $area]]
+    if {[regexp {^TIE} $master]} {
+        incr tie_total $count
+        set tie_area [expr {$tie_area + $area}]
+    } else {
+        incr spare_total $count
+        set spare_area [expr {$spare_area + $area}]
+    }
+}
+say [format $format "spare cells" "" $spare_total [format %.2f $spare_area]]
+say [format $format "tie cells" "" $tie_total [format %.2f $tie_area]]
+
+# clusters
+say ""
+set format "%-8s %9s %9s %8s %5s  %s"
+say [format $format cluster "x um" "y um" members ties status]
+foreach cluster [lsort [dict keys $clusters]] {
+    lassign [dict get $clusters $cluster row] name x y spares ties status
+    say [format $format $name [format %.2f $x] [format %.2f $y] $spares $ties $status]
+}
+say ""
+set share [expr {[llength $logic] ? 100.0 * $spare_total / [llength $logic] : 0.0}]
+say [format "%d clusters, %d complete; %d spare cells and %d tie cells; spare cells %.2f%% of %d logic cells" \
+         [dict size $clusters] [llength $complete] $spare_total $tie_total $share [llength $logic]]
+
+# Distance from each logic cell to its nearest complete cluster, where the distance to a cluster
+# is the largest Manhattan distance to any of its members.
+if {![llength $complete]} {
+    fail "no complete cluster, so no logic cell has a spare within reach"
+} elseif {[llength $logic]} {
+    set worst -1.0
+    set beyond 0
+    foreach inst $logic {
+        lassign [centre $inst] x y
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        set nearest ""
+        set nearest_name ""
+        foreach entry $complete {
+            lassign $entry name sum_low sum_high difference_low difference_high
+            set distance [expr {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set nearest_name $name
+            }
+        }
+        if {$nearest > $spare_distance} { incr beyond }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [list [$inst getName] $x $y $nearest_name]
+        }
+    }
+    lassign $worst_cell name x y cluster
+    say [format "worst distance %.2f um, from %s at (%.2f, %.2f) to cluster %s; limit %.1f um; %d of %d logic cells beyond it" \
+             $worst $name $x $y $cluster $spare_distance $beyond [llength $logic]]
+    if {$worst > $spare_distance} {
+        fail [format "%d logic cells lie farther than %.1f um from every complete cluster, worst %.2f um" $beyond $spare_distance $worst]
+    }
+}
+# Revision field: each bit keeps both ties, side by side and fixed, with the bit on exactly one.
+if {$revision_prefix ne ""} {
+    set revision 0
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set ties {}
+        foreach level {high low} {
+            set inst [$block findInst ${revision_prefix}u_bit$bit.u_$level]
+            if {$inst eq "NULL"} {
+                fail "revision bit $bit has no tie-$level cell"
+                continue
+            }
+            lappend ties $level $inst
+        }
+        if {[dict size $ties] != 2} continue
+        set joined {}
+        set boxes {}
+        dict for {level inst} $ties {
+            if {![regexp [expr {$level eq "high" ? {^TIEHI} : {^TIELO}}] [[$inst getMaster] getName]]} {
+                fail "revision tie [$inst getName] is a [[$inst getMaster] getName]"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
+                fail "revision tie [$inst getName] is [$inst getPlacementStatus], not FIRM or FIXED"
+            }
+            foreach iterm [signal_iterms $inst OUTPUT] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend joined $level }
+            }
+            lappend boxes [$inst getBBox]
+        }
+        if {[llength $joined] != 1} {
+            fail "revision bit $bit is joined to [llength $joined] ties"
+            continue
+        }
+        lassign $boxes first second
+        if {[$first yMin] != [$second yMin] || ([$first xMax] != [$second xMin] && [$second xMax] != [$first xMin])} {
+            fail "revision bit $bit: its ties do not stand side by side in one row"
+        }
+        if {$joined eq "high"} { set revision [expr {$revision | (1 << $bit)}] }
+    }
+    say [format "revision field 0x%02x, expected 0x%02x" $revision $revision_value]
+    if {$revision != $revision_value} { fail [format "the revision field reads 0x%02x, not 0x%02x" $revision $revision_value] }
+}
+finish
