@@ -10,6 +10,9 @@ way, from the requirements and the changed sections of the specification,
 and added E1 to E6. The ``ERROR`` register of release 1.2 and its ECO on the
 routed top were read from the requirements, the changed sections of the
 interface and the ECO section of the specification, and added G1 to G14.
+The spare cells and the revision field of release 1.3 were read from the
+requirements and the section of the specification on them, and added H1 to
+H13.
 Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
@@ -381,3 +384,105 @@ and the test or run that covers it. Bench runs are named by their
      - low
      - The record run compares the rebuilt final DEF with release 1.1.1's.
      - the release 1.2 record
+   * - H1
+     - Cover was shown only at global placement. The final partition of a
+       first layout had 3 cells 30.94 um from every cluster, buffers that
+       repair and the clock tree add later, some where no cell stood.
+     - serious
+     - The clusters cover every bin with free sites, weighted by the logic
+       cells, and the budget allows for the later cells. The distance is
+       judged on the final layout.
+     - ``make spare-check``, a step of ``make signoff``
+   * - H2
+     - Only the top has a revision field, so a fix of the partition alone
+       would leave ``ID`` as it was.
+     - serious
+     - The revision counts fixes of the assembled block. Every fix, at
+       either level, sets the top's next revision, and both levels are
+       signed off again.
+     - a rule for the next fix; nothing to run until one is made
+   * - H3
+     - The unread revision tie was placed beside the read one but left
+       movable, and the legalizer took 4 of 8 pairs apart.
+     - serious
+     - Both ties of each bit are placed side by side in one row and FIRM
+       in the spares stage. The check finds both, side by side, the bit on
+       exactly one, and the value 0x02. The M2 track over the unread tie is
+       not kept free, so a revision change may need a jog.
+     - ``make spare-check``, ``make spare-check-revision-fails``
+   * - H4
+     - A revision change cuts and adds a via and a wire at the tie, so it
+       always changes V1 and M2, whatever layers the fix itself uses.
+     - moderate
+     - None. The specification states that a revision change takes V1 and
+       M2 at least.
+     - not tested
+   * - H5
+     - After a metal fix the netlist reads a new ``ID`` while the RTL and
+       the bench still expect 0x02.
+     - moderate
+     - The fix's RTL change sets ``ID_VALUE`` and the bench's expected
+       ``ID`` together. Release 1.3 keeps 0x5053_4302 with new base layers,
+       as its change of the layout leaves the function as it was.
+     - the check reads the value from the layout
+       (``make spare-check-revision-fails`` sees 0x03 after a moved tie)
+   * - H6
+     - The section did not say what a spare cannot fix.
+     - moderate
+     - A subsection lists it: no register wider than the clusters near it,
+       no clock gate, no reset, no pin, nothing in an SRAM, and a fix near
+       the cycle may not close. Every fix is signed off again.
+     - the specification; no trial fix was made
+   * - H7
+     - The set's rule named the most used cells, which are flip-flops, and
+       the multiplexer's select needs an inverter.
+     - minor
+     - The rule takes the required functions, then the most used
+       combinational ones, flip-flops aside. The second inverter serves the
+       select.
+     - the spare check's table by function
+   * - H8
+     - The extra clusters were not in proportion to the units' cells, and
+       the densest place of a unit can be a storage array.
+     - moderate
+     - The proportion is of the units' named cells, and the stage prints
+       each unit's cells and clusters. Placement at the densest place is
+       unchanged.
+     - the spares stage's log in the run record
+   * - H9
+     - Using the spare flip-flop left scan enable, chain polarity, hold and
+       the full-scan target unsaid, and gave a doubtful reason for leaving
+       it out of the chains.
+     - moderate
+     - The specification now gives each step of its use, keeps full scan
+       for every fix, and states that the stitcher takes only clocked
+       flip-flops.
+     - ``make check-floorplan``, ``make spare-check``, the scan shift of the
+       final netlists
+   * - H10
+     - The layers that a fix may change left out the M2 rails, the supply
+       vias, the pins and the top's M7 feeds.
+     - moderate
+     - The list names every supply shape and pin that stays.
+     - the specification; a fix's ``[frozen]`` check takes it
+   * - H11
+     - The flow's exception pattern missed the partition prefix of flat
+       timing, and continuous integration might never see a spare.
+     - minor
+     - Flat timing allows ``*spare_c*_flop/CLK`` alone. The partition's
+       continuous-integration flow runs through the spares stage to
+       scan stitching and its early sign-off.
+     - ``make flat-timing``, ``make part-ci``
+   * - H12
+     - Share, radius, cluster widths and utilization did not agree.
+     - minor
+     - The figures are corrected, the share is of the final logic cells,
+       and utilization is judged with spares and printed without.
+     - the spare check, ``make check-targets``
+   * - H13
+     - The section named neither the spare check nor a check of the
+       revision ties.
+     - moderate
+     - The section states both. The check also reads the revision field.
+     - ``make spare-check spare-check-fails spare-check-revision-fails`` in
+       ``make signoff``

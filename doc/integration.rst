@@ -425,6 +425,29 @@ only.
 Software can read the latest figure of each bank in ``LATENCY0`` to
 ``LATENCY3``. Two stages of the bound are held in reserve.
 
+Spare cells and metal fixes
+---------------------------
+
+Each level carries clusters of spare cells for a fix of metal alone, as
+the specification's section Spare cells and revision field sets out. Every
+spare is named ``spare_cNN_ROLE``, with NN the cluster and ROLE its place
+in the level's set (``flop``, ``inv0``, ``nand0`` and so on), and its tie
+cells ``spare_cNN_tieloK`` and ``spare_cNN_tiehi0``. The hand-off gives
+each level's table of clusters with their centres and members
+(``psc_part_spares.txt`` and ``psc_top_spares.txt``), from the spare check
+of the final layouts. A fix takes the cells of the clusters nearest the
+logic that it changes. Each spare input is cut from its tie net and joined
+to its new net, and each used output is joined to its loads. A fix keeps
+every layer up to M1, the supply shapes and the pins, changes only the
+signal wires and vias of its level, and is timed and signed off again.
+
+The low byte of ``ID`` is the revision field. Bit *n* is joined to
+``u_apb_regs.u_revision.u_bitn.u_low`` or to ``u_high``, which stand side
+by side in one row. A fix sets the next revision by moving each bit that
+changes to the other tie, which changes V1 and M2 at least, and its RTL
+change sets the same value in ``ID_VALUE`` of ``psc_apb_regs``. Every
+fix, of either level, also sets the top's revision.
+
 Hand-off views
 --------------
 

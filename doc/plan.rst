@@ -1504,20 +1504,15 @@ of :doc:`design_review` and the power limits of `Workload power`_. It keeps
 the outline, the ports, the pin assignment and the cycle timing at every
 port.
 
-Error register ECO
-------------------
+Error register
+--------------
 
-Release 1.2 adds the ``ERROR`` register and the identification value
+Release 1.2 added the ``ERROR`` register and the identification value
 0x5053_4302 of the interface as a functional ECO on the routed top of
-release 1.1.1. The partition, the ports, the pin assignment, the outline of
-both levels, the placement of every existing cell and the clock tree stay as
-released, and every target of this specification still holds.
-
-The RTL and the testbench of release 1.1.1 are not edited. The change is
-kept as two patches, one for the RTL and one for the testbench and its
-reference model, which the build applies to copies of both. The released
-top database is therefore still rebuilt from the repository's RTL and layout
-scripts, and the ECO starts from it.
+release 1.1.1, with the RTL and the testbench kept as patches
+(``runs/eco_error_register.rst``). Release 1.3 takes both patches into the
+RTL and the testbench and lays both levels out again from the RTL. The logic
+change is the same.
 
 Logic change
 ~~~~~~~~~~~~
@@ -1562,40 +1557,216 @@ read-only.
      - ``pclk``
      - new input cone
 
-ECO steps
+Spare cells and revision field
+------------------------------
+
+Both levels carry clusters of spare cells, so that a small fix after
+tape-out is a change of metal alone, and the low byte of ``ID`` is a
+revision field that such a fix can set. Neither changes the function, the
+outline, the pins, the clocks or the modes.
+
+Spare set
 ~~~~~~~~~
 
-1. The patched RTL is synthesized with the release's settings.
-2. A register, clock gate enable, macro input or output port whose input
-   function differs between the released and the new netlist is a changed
-   end point. Functions are compared over 65,536 random values of the
-   registers and ports that both netlists share, and an end point that reads
-   a new register is changed as well. The proof of the final netlist against
-   the new netlist catches a change that the random values miss.
-3. The fan-in cone of every changed end point is copied from the new netlist
-   into the routed database, down to registers, ports and macro outputs. The
-   new registers take their names from the new netlist, and the logic that
-   no longer drives anything is removed, hold cells included.
-4. New cells are placed at the mean position of the pins that they connect,
-   in a few passes, and legalized with every existing cell locked. Filler
-   cells are taken out first and put back at the end.
-5. Each new flip-flop becomes a scan flip-flop. It takes the leaf of its
-   clock nearest to it, whose driver is the clock gate or root of its new
-   netlist, and is joined into the chain after the nearest flip-flop on that
-   leaf. It is never put after a synchronizer's first stage or at the end of
-   a chain, so every chain keeps its first and last flip-flop and its ports.
-6. Setup, hold and electrical limits are repaired. Only the new paths miss,
-   so only their nets and cells change. The nets whose pins changed or moved
-   are routed again, incrementally, and the rows are filled.
+Each level has one set, drawn from its own netlist by a fixed rule. A
+cluster holds one cell of each function that a gate-level fix needs
+(inverter, buffer, 2-input NAND and NOR, an AOI or OAI, an XOR, AO22 as a
+2:1 multiplexer, and one scan flip-flop). The remaining slots go to the
+most used combinational functions of the netlist, flip-flops aside: a
+second inverter, which also gives the multiplexer's select its complement,
+a second buffer, and AO32, the complex gate that both netlists use most.
+The AOI or OAI is the one that the netlist uses most, OAI22 in the
+partition and OAI21 at the top, and the partition, whose control logic has
+more AOI21, keeps one of those too. Flip-flops are the most used cells of
+both netlists, but they are mostly data registers, and a fix that needs
+more than one takes them from the clusters around it. All spares are LVT,
+of the smallest size that the dont-use list allows, so that they leak
+little and can still drive a short wire.
 
-Frozen check
-~~~~~~~~~~~~
+.. list-table:: Logic cells of release 1.2's final netlists, taps and fill aside, and the sets
+   :header-rows: 1
 
-The ECO's sign-off configuration includes the top's limits unchanged and
-compares the result with the released final database. It keeps the ports,
-the pin shapes, the pin order, the outline, the placement and the clock
-tree. Only two kinds of exception are listed, each with its reason: the
-cells of the replaced cones that the change leaves dead, and the new
-flip-flops as sinks of the existing clock tree. The ECO adds at most 1,000
-cells, about 4% of the top's cells, and the cells removed and resized and
-the nets routed again are recorded.
+   * - Function
+     - Partition
+     - Top
+     - Partition's set
+     - Top's set
+   * - scan flip-flop
+     - 5,789
+     - 7,044
+     - 1 SDFHx1
+     - 1 SDFHx1
+   * - inverter
+     - 3,038
+     - 4,560
+     - 2 INVx2
+     - 2 INVx2
+   * - buffer, hold cells aside
+     - 1,894
+     - 3,855
+     - 2 BUFx2
+     - 2 BUFx2
+   * - AO32
+     - 1,816
+     - 1,950
+     - 1 AO32x1
+     - 1 AO32x1
+   * - OAI22 and OAI21
+     - 703 and 25
+     - 84 and 199
+     - 1 OAI22x1
+     - 1 OAI21x1
+   * - AOI21
+     - 59
+     - 21
+     - 1 AOI21x1
+     - none
+   * - NAND2 and NOR2
+     - 34 and 195
+     - 161 and 498
+     - 1 NAND2x1, 1 NOR2x1
+     - 1 NAND2x1, 1 NOR2x1
+   * - XOR2 and XNOR2
+     - 63 and 20
+     - 171 and 71
+     - 1 XOR2x1
+     - 1 XOR2x1
+   * - AO22
+     - 0
+     - 0
+     - 1 AO22x1
+     - 1 AO22x1
+   * - set
+     -
+     -
+     - 12 cells, 30 inputs
+     - 11 cells, 26 inputs
+
+Each cluster adds one TIELOx1 for every eight spare inputs, four at either
+level, and one TIEHIx1 whose output stays open, a spare constant for a fix.
+A cluster stands in two rows, 61 sites (3.29 um) wide in the partition and
+56 sites (3.02 um) at the top.
+
+What a spare can fix
+~~~~~~~~~~~~~~~~~~~~
+
+A spare cluster mends a wrong decision, enable, select or count bit: a
+missing or inverted term, a gate added to a cone, a signal delayed by one
+flip-flop, or a few buffers for a slow or fast net. It can't add a
+register wider than the clusters around it hold, a clock gate (there is no
+spare one), a reset (the scan flip-flop has none), a pin (the pins of both
+levels are fixed, and the partition's serve four copies), or anything in an
+SRAM. A fix's new wires and the spare's delay come on top of the path's
+slack, so a fix on a path near the cycle, such as the crossbar hop or the
+compositor's ``pix_ready``, may not close. Every fix is timed and signed
+off again at both corners before it is taped out.
+
+Ties, scan and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is held low by a tie cell of its own cluster, the
+flip-flop's clock, data, scan enable and scan input included, and every
+spare output is open. The flip-flop's clock is tied, so timing sees no
+clock there, and the scan stitcher, which takes only flip-flops that a
+clock reaches, leaves it out. It is therefore in no scan chain and on no
+clock tree.
+
+A fix that uses the flip-flop joins its clock to a leaf of the right clock
+and gate near it, which adds one sink to that leaf and must keep the port
+registers' skew within its limit. It also joins its scan enable to
+``scan_en`` and stitches it into the chain beside it by cutting one link,
+all in metal. The full-scan target holds for every fix. SDFH stores the
+complement of its scan input, so one more flip-flop inverts the rest of its
+chain, and the shift test's expected data change with it. The new short
+link needs its hold checked at the fast corner.
+
+The flow's own constraint checks allow exactly one kind of gap: the clock
+pins of the spare flip-flops (``spare_c*_flop/CLK``, and with a partition
+prefix in flat timing) are unclocked. Sign-off takes the spares with no
+entry of any kind. Cell accounting, the full-scan
+check and the target check count the spares apart from the logic cells,
+and utilization is judged with them, since they fill sites of the core.
+
+The kit has no antenna rules, so neither the tie wires nor a fix's longer
+wires to a spare input carry an antenna limit, and a fix never needs a
+diode, which would take the base layers.
+
+Spread
+~~~~~~
+
+Every logic cell of the final layout, repair, clock and hold buffers
+included, lies within 30 um, along x plus y, of a whole cluster, measured
+to the farthest cell of that cluster. The clusters are placed after global
+placement, when the logic is where it will stay, and before it is
+legalized:
+
+1. Clusters cover every bin of 2.16 um that holds free sites, weighted by
+   the logic cells in it, since the later stages add about a tenth more
+   cells, some where none stood before. The coverage radius is 30 um less
+   the cluster's half width (1.65 um), its second row (0.27 um), the bin's
+   own reach (2.16 um) and 1.0 um for the legalizer's moves, so 24.9 um.
+   A cluster whose every bin another also covers goes.
+2. The rest of the budget goes to the units where a fix is likely, in
+   proportion to their named cells (their registers and the cells that keep
+   the unit's name), each cluster at the densest place of its unit not
+   within 10 um of a cluster already placed. In the partition these are the
+   lane control (``u_lane_coord``) and the return buffer
+   (``u_return_buffer``). In the top they are the APB registers with the
+   status copies (``u_apb_regs``) in the west arm, and the AXI read master,
+   the coalescer and the tile scheduler in the north-south arm.
+3. Each cluster takes free sites in two rows, among taps, macros and their
+   halos, and is placed FIRM, so that the legalizer moves the logic around
+   it. Repair, sizing, buffering and the clock tree leave spares alone
+   (dont_touch on every spare but the flip-flop, and on every tie net; a
+   dont_touch flip-flop stops the tree builder), and the filler goes around
+   them.
+
+The budget is 2.2% of the logic cells at global placement, so that the
+spares come to about 2% of the logic cells as finally placed. The run
+record gives the figures of each level, and the spare check of the final
+layout measures the share and the distance.
+
+Metal layers of a fix
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix keeps every layer up to and including M1. The kit's cells
+draw their pins and the rails in M1, so a change there would change a cell
+or a rail. Above it, a fix changes signal wires and their vias only:
+
+- In the partition, V1 to V5 and M2 to M6. The M2 rails, the M5 and M6
+  straps, their vias from V1 to V5, and the pins on M3 and M4, which serve
+  all four copies, stay as they are.
+- In the top, V1 to V6 and M2 to M7. The rails, the M5, M6 and M7 straps,
+  the M7 feeds over each partition and their vias, M8, M9 and their vias,
+  which carry the supply mesh and the bumps, and the pins stay.
+
+The partition's abstract blocks M1 to M6 over its whole outline, so a top
+fix can't reach into it. A fix of the partition changes all four copies,
+which share its masks.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` comes from ``psc_revision`` in the APB register
+block. For each bit it holds a tie-high and a tie-low cell, both kept by
+synthesis and layout, with the bit joined to one of them. Release 1.3 joins
+them to read 0x02, so ``ID`` stays 0x5053_4302, as in release 1.2. The
+spares stage places each bit's two ties side by side in one row, FIRM,
+where the bit's tie was placed, and both are dont_touch. The spare check
+of the top's final layout finds both ties of every bit, side by side and
+fixed, the bit on exactly one of them, and the byte 0x02.
+
+A fix sets a bit by cutting the bit's wire from one tie's output and
+joining it to the other's beside it, which changes V1 and M2 at least. The
+revision counts metal fixes of the assembled block: a fix at either level
+also sets the top's next revision, so a fix of the partition alone is
+still a change of both levels, and both are signed off again. The fix's
+RTL change sets the same value in ``ID_VALUE`` and the bench's expected
+``ID``, so that the bench, equivalence and the RTL comparison all see the
+new value.
+
+The spare check runs on each level's final layout in ``make signoff``, with
+a bad case that must fail. It reports the spares by function and cluster,
+the share of the logic cells, the worst distance, and any spare input not
+tied by its own cluster, output not open, or spare in a scan chain or on
+the clock tree.
