@@ -44,26 +44,3 @@ psc_top,setup_slack_ns,0.035191
 psc_top,synth_cells,20254
 psc_top,timed_endpoints,42324
 psc_top,wire_length_um,423410
-psc_top_eco,bench_cycles,19288
-psc_top_eco,bench_fill_beats_per_tile,224.9
-psc_top_eco,bench_mean_footprint_height,39
-psc_top_eco,bench_mean_footprint_width,39.06
-psc_top_eco,bench_most_outstanding_bursts,16
-psc_top_eco,bench_peak_pixels_per_cycle,4
-psc_top_eco,bench_pixels_per_cycle,3.398
-psc_top_eco,bench_read_latency_cycles,6
-psc_top_eco,bench_workload_end_ns,18220.9
-psc_top_eco,bench_workload_start_ns,1076.9
-psc_top_eco,cell_area_um2,4419.1
-psc_top_eco,core_area_um2,93415.8
-psc_top_eco,die_area_um2,93415.8
-psc_top_eco,excepted_endpoints,15934
-psc_top_eco,exceptions,13
-psc_top_eco,hold_slack_ns,0.006038
-psc_top_eco,max_delays_ns,10.8889
-psc_top_eco,period_ns,0.888888
-psc_top_eco,power_mw,99.5796
-psc_top_eco,setup_slack_ns,0.03646
-psc_top_eco,synth_cells,20526
-psc_top_eco,timed_endpoints,42639
-psc_top_eco,wire_length_um,436298
