@@ -232,7 +232,9 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - 31:0
      - RO
      - 0x5053_4302
-     - identification (0x5053_4301 in release 1.1.1 and earlier)
+     - identification (0x5053_4301 in release 1.1.1 and earlier); bits 7:0
+       are the revision, which a fix of metal alone sets, 0x02 in releases
+       1.2 and 1.3
    * - 0x04
      - ``CTRL``
      - 0 ``START``
