@@ -36,13 +36,14 @@ driving each clock pin and each input, and 4 fF on each output.
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree should drive the ``clk`` pin early by the
 block's insertion delay, as the top's tree does for its partitions. The
-top's tree reaches each partition's ``clk`` pin about 145 ps ahead of the
-top's registers at SS, which the partition's tree then takes up. The
+top's tree reaches each partition's ``clk`` pin 197 to 215 ps ahead of the
+mean of the top's registers at SS, which the partition's tree then takes
+up. The
 Liberty model of each corner carries the insertion at ``clk`` as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The figures
 below are in ``func``, with the clock driver above, from
 ``make clock-insertion`` on the final layouts in ``build/psc_part`` and
-``build/psc_top_eco``.
+``build/psc_top``.
 
 .. list-table:: Clock insertion (ps)
    :header-rows: 1
@@ -54,33 +55,33 @@ below are in ``func``, with the clock driver above, from
      - Partition registers, mean
      - Offset from the top's mean
    * - SS
-     - 401.6
-     - 141.9 to 166.5
-     - 234.4 to 234.8
-     - 386.2 to 391.2
-     - -15.4 to -10.4
+     - 320.3
+     - 105.2 to 123.4
+     - 196.3 to 196.6
+     - 309.9 to 311.4
+     - -10.4 to -8.9
    * - TT
-     - 307.2
-     - 110.5 to 128.7
-     - 182.6 to 182.9
-     - 300.7 to 303.9
-     - -6.5 to -3.4
+     - 246.8
+     - 85.3 to 100.0
+     - 152.5 to 152.8
+     - 244.5 to 246.0
+     - -2.2 to -0.7
    * - FF
-     - 255.4
-     - 93.2 to 107.8
-     - 155.6 to 155.8
-     - 255.1 to 257.2
-     - -0.4 to +1.7
+     - 206.8
+     - 75.1 to 88.0
+     - 130.3 to 130.5
+     - 211.1 to 212.6
+     - +4.3 to +5.8
 
-The figures are those of release 1.2, whose partition tree hangs its
-registers behind two added root buffers so that the banks take their clock
-ahead of them. The partition's timing views give its tree as 193.3 ps at
-SS, 41.4 ps less than measured in place, and the top's tree, balanced to the
-views, clocks the partition registers 10.4 to 15.4 ps ahead of its own at
-SS. ``pclk`` reaches its registers 129.3 to 162.4 ps after its pin at SS,
-earliest and latest (``make eco-routed``, final clock report of the same
-run). The ECO's new flip-flops on existing leaves moved the top's mean by
-1.3 ps at SS against release 1.1.1.
+The figures are those of release 1.3, whose partition tree hangs its
+registers behind three added root buffers so that the banks take their
+clock ahead of them. The partition's timing views give its tree as 170.0 ps
+at SS, 26.5 ps less than measured in place, and the top's tree, balanced to
+the views, clocks the partition registers 8.9 to 10.4 ps ahead of its own
+at SS. ``pclk`` reaches its registers 125.6 to 151.8 ps after its pin at
+SS, earliest and latest (``make top-routed``, final clock report of the
+same run). Against release 1.2 the top's mean at SS is 81.3 ps earlier and
+the partition's tree 38.1 ps shorter.
 
 Resets
 ------
@@ -291,9 +292,9 @@ compositor's budget leaves ``pix_ready`` 282 ps inside the block, and it
 drives only the output stage.
 
 Flat timing of both levels (``make flat-timing`` on ``build/psc_part`` and
-``build/psc_top_eco``, release 1.2) left +225.7 ps on the worst path into a
-partition and +297.2 ps on the crossbar hop at SS, with setup +34.4 ps at SS
-and hold +16.6 ps at SS and +5.1 ps at FF over the whole design.
+``build/psc_top``, release 1.3) left +244.5 ps on the worst path into a
+partition and +333.2 ps on the crossbar hop at SS, with setup +39.7 ps at SS
+and hold +11.9 ps at SS and +5.5 ps at FF over the whole design.
 
 Scan
 ----
@@ -321,8 +322,8 @@ a bit leaves the chain inverted.
      - Inversions
    * - 0, 1, 2
      - ``clk``
-     - 2,208, 2,210, 2,253
-     - even, even, odd (one for each flip-flop)
+     - 2,222, 2,223, 2,226
+     - even, odd, even (one for each flip-flop)
    * - 3
      - ``pclk``
      - 436
@@ -330,21 +331,22 @@ a bit leaves the chain inverted.
    * - 4, 5, 6 and likewise 8 to 10, 12 to 14, 16 to 18
      - ``clk``
      - 1,447 each
-     - odd
+     - odd (1,447, 1,455 and 1,447)
    * - 7, 11, 15, 19
      - ``clk``
      - 1,448 each
-     - even (1,448)
+     - even (1,450)
 
 The block holds 7,107 scan flip-flops at the top and 5,789 in each
-partition, 30,263 in all, and all of them are on chains. The 63 flip-flops
-of release 1.2's ECO lengthen chains 1, 2 and 3. Shift through all
+partition, 30,263 in all, and all of them are on chains. The spare
+flip-flops, 49 at the top and 33 in each partition, are tied and on no
+chain. Shift through all
 20 chains was simulated on the final netlists
 (``make scan-shift-part scan-shift-top SCAN_STAGE=final``). The hand-off
 gives the same table with port names in ``psc_top_scan_chains.txt``.
 
-The thinnest hold margin of the top's ports, +6.0 ps at FF, is from
-``m_axi_arready`` to its register. With the minimum input delay of
+The thinnest hold margin of the top's ports, +3.0 ps at FF, is from
+``m_axi_rresp[1]`` to its register. With the minimum input delay of
 0, the chip must not change an input ahead of the block's mean register
 clock.
 
@@ -588,8 +590,8 @@ pessimistic against sign-off.
 
 Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
 full activity, figures of the specification that are themselves estimates.
-On these figures the sustained workload draws 99.6 mW at TT in all and
-20.4 mW in each partition (release 1.2, top and partition sign-off). The
+On these figures the sustained workload draws 99.2 mW at TT in all and
+20.4 mW in each partition (release 1.3, top and partition sign-off). The
 SRAMs are clocked only in the cycles in which they are accessed, and their
 models charge their clock energy on every edge whatever the chip enable,
 so most of the saving against release 1.0 (166.7 and 31.2 mW) rests on the
@@ -598,9 +600,10 @@ models and would be smaller on real SRAMs.
 The partitions' timing views carry setup and hold arcs on ``scan_en``
 against ``clk``, since they are written with ``scan_en`` free. The top's own
 ``shift`` timing therefore ends at a check on each partition's ``scan_en``
-pin. Flat timing in ``shift`` times the enable further, to each of the 23,424
-scan enable pins inside the partitions. On the final layouts the two agree
-within 14 ps (``make scan-enable-views`` and ``make flat-timing``).
+pin. Flat timing in ``shift`` times the enable further, to each of the 23,520
+scan enable pins inside the partitions. On the final layouts of release
+1.0.1 the two agreed within 14 ps (``make scan-enable-views`` and ``make
+flat-timing``).
 
 .. list-table:: Scan enable into the partitions in ``shift``, launched on ``clk`` (ps)
    :header-rows: 1

@@ -510,27 +510,26 @@ the partitions counted apart.
    * - ``psc_part``, each of four
      - 22,000
      - 16,144
-     - 19,839
+     - 19,616
    * - ``psc_top``
      - 14,000
-     - 20,526
-     - 25,462
+     - 20,507
+     - 25,276
    * - assembled
      - 102,000
-     - 85,102
-     - 104,818
+     - 85,083
+     - 103,740
 
-As placed, the assembled design has 104,818 cells and 24 SRAMs, 3% more
-than the estimate. Each partition comes 10% below its estimate, and the top
-is 82% above it.
+As placed, the assembled design has 103,740 logic cells and 24 SRAMs, 1.7%
+more than the estimate. Each partition comes 11% below its estimate, and the
+top is 81% above it. The 3,028 spare and tie cells of both levels (561 in
+each partition and 784 in the top) come on top, counted apart.
 
-The counts were made by ``make cell-accounting`` in the release 1.2 run of
-``make signoff`` (``runs/release_1_2.rst``), on the changed top. After
-synthesis counts the netlist of the patched RTL. As placed counts the
-routed database after the ECO step, the last before fill, whose cells the
-final layout keeps; at the top that is the functional ECO's, which added
-494 cells to release 1.1.1's 25,075 and removed 107. Tap and end cells are left out (2,936
-in the partition and 4,236 in the top). Each total equals that of the
+The counts were made by ``make cell-accounting`` in the release 1.3 run of
+``make signoff`` (``runs/release_1_3.rst``). As placed counts the routed
+database after the ECO step, the last before fill, whose cells the final
+layout keeps. Tap and end cells are left out (2,936 in the partition and
+4,236 in the top). Each total with the spare cells equals that of the
 stage's own cell report. The clock gating of `Clock gating`_ added 16 clock
 gates, 8 flip-flops and two OR gates to a partition and 8 clock gates to
 the top, against release 1.0's 16,108 and 20,321 cells after synthesis.
@@ -1644,8 +1643,8 @@ little and can still drive a short wire.
 
 Each cluster adds one TIELOx1 for every eight spare inputs, four at either
 level, and one TIEHIx1 whose output stays open, a spare constant for a fix.
-A cluster stands in two rows, 61 sites (3.29 um) wide in the partition and
-56 sites (3.02 um) at the top.
+A cluster stands in two rows, 59 sites (3.19 um) wide in the partition and
+54 sites (2.92 um) at the top.
 
 What a spare can fix
 ~~~~~~~~~~~~~~~~~~~~
@@ -1703,8 +1702,9 @@ legalized:
 1. Clusters cover every bin of 2.16 um that holds free sites, weighted by
    the logic cells in it, since the later stages add about a tenth more
    cells, some where none stood before. The coverage radius is 30 um less
-   the cluster's half width (1.65 um), its second row (0.27 um), the bin's
-   own reach (2.16 um) and 1.0 um for the legalizer's moves, so 24.9 um.
+   the cluster's half width (1.59 um in the partition, 1.46 um at the top),
+   its second row (0.27 um), the bin's own reach (2.16 um) and 1.0 um for
+   the legalizer's moves, so 25.0 and 25.1 um.
    A cluster whose every bin another also covers goes.
 2. The rest of the budget goes to the units where a fix is likely, in
    proportion to their named cells (their registers and the cells that keep
@@ -1722,9 +1722,37 @@ legalized:
    them.
 
 The budget is 2.2% of the logic cells at global placement, so that the
-spares come to about 2% of the logic cells as finally placed. The run
-record gives the figures of each level, and the spare check of the final
-layout measures the share and the distance.
+spares come to about 2% of the logic cells as finally placed. Each focus
+unit takes at least one cluster.
+
+.. list-table:: Spare budget, from the spares stage and the spare check of the release 1.3 record run
+   :header-rows: 1
+
+   * - Level
+     - Logic cells at placement
+     - Clusters for cover
+     - Clusters where a fix is likely
+     - Spare cells, share of the final logic cells
+     - Tie cells
+     - Worst distance
+   * - ``psc_part``
+     - 18,026
+     - 27 (7 pruned)
+     - 3 lane control, 3 return buffer
+     - 396 in 33 clusters, 2.02% of 19,616
+     - 165
+     - 26.16 um
+   * - ``psc_top``
+     - 23,501
+     - 45 (1 pruned)
+     - 1 each: APB, AXI, coalescer, scheduler
+     - 539 in 49 clusters, 2.13% of 25,276
+     - 245
+     - 26.57 um
+
+The partition's spares and ties take 56 um2, 0.3% of its core, so its
+utilization at placement, 53.47% with them and 53.14% without, stays within
+the check's tolerance of 53%.
 
 Metal layers of a fix
 ~~~~~~~~~~~~~~~~~~~~~
