@@ -2,7 +2,10 @@ Releases
 ========
 
 A release is named by the commit whose clean checkout gave it. Each row
-names the run record of that checkout's ``make signoff``.
+names the run record of that checkout's ``make signoff``. Every release
+stays buildable from its commit. Release 1.2 is built from commit c108b65,
+which holds its ECO flow and patches; release 1.3 took the patches into the
+sources and the flow left main.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +50,11 @@ names the run record of that checkout's ``make signoff``.
        ECO on the routed top of release 1.1.1: 494 cells added and 107
        removed, every released cell, pin and clock tree cell kept, and the
        changed top signed off as ``psc_top_eco`` with every target met.
+   * - 1.3
+     - 3d4db50
+     - :doc:`release_1_3`
+     - Spare clusters at both levels, every logic cell within 26.6 um of a
+       whole cluster, and a revision field in the low byte of ``ID`` that a
+       change of metal alone sets. Release 1.2's change is in the RTL and
+       the bench, and both levels are laid out again from the RTL with the
+       outline, pins and limits of release 1.2.

@@ -496,3 +496,13 @@ the arms.
      - 0
      - 4,419 (top)
      - :doc:`release_1_2`
+   * - release 1.3: ``make signoff`` and the hand-off set from a clean checkout of commit 1aeb921, with spare clusters and the revision field
+     - release 1.3
+     - GDS, sign-off of both levels, SIGNOFF PASS, 17 of 17 steps
+     - 21.4 (partition), 41.4 (top)
+     - 0
+     - 4.6 (partition), 3.0 (top)
+     - not read
+     - 0
+     - 4,481 (top)
+     - :doc:`release_1_3`
