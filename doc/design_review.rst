@@ -9,7 +9,9 @@ the port capture registers and the SRAMs in release 1.1 was read the same
 way, from the requirements and the changed sections of the specification,
 and added E1 to E6. The ``ERROR`` register of release 1.2 and its ECO on the
 routed top were read from the requirements, the changed sections of the
-interface and the ECO section of the specification, and added G1 to G14.
+interface and the ECO section of the specification, and added G1 to G14;
+their targets are those of commit c108b65, and ``make status-bench`` now
+runs the bench of G7 and G13 on the RTL.
 The spare cells and the revision field of release 1.3 were read from the
 requirements and the section of the specification on them, and added H1 to
 H13.

@@ -3,13 +3,17 @@ Error register ECO on the routed top
 
 Release 1.2 adds the ``ERROR`` register and the identification value
 0x5053_4302 to the top of release 1.1.1 as a functional ECO on its routed
-database (specification, section Error register ECO). The figures below
+database (specification, section Error register ECO, at commit c108b65). The figures below
 come from the release 1.2 record run, ``make signoff`` from a clean
 checkout of commit d239318 (:doc:`release_1_2`): its ECO stage on the
 released top, which ``make top`` had rebuilt byte for byte as release
 1.1.1's final DEF, and the whole sign-off of ``signoff/psc_top_eco.toml``
 on the result. An earlier build of the same inputs gave the same ECO
 layout byte for byte.
+
+The ECO stage, its patches, its targets and the picture's generator named
+here are those of commit c108b65. Release 1.3 took the change into the RTL
+and the bench, and they left main.
 
 Change list
 -----------
