@@ -24,9 +24,11 @@ Record run
 
 ``make signoff`` ran from a clean checkout of commit 1aeb921, into an empty
 build folder, with 8 jobs, and recorded the figures of both levels in
-``runs/signoff.csv``. Commit 3d4db50 adds those figures; no input of the
-build changed between the two. It took 58 minutes, and every
-step passed::
+``runs/signoff.csv``. Commit 3d4db50 adds those figures. Between the two
+only documents changed: the interface's line on the revision and the
+specification's and integration notes' figures of this run, which the
+hand-off copies and no stage reads. It took 58 minutes, and every step
+passed::
 
     signoff: part_build: pass (127 s)
     signoff: part_signoff: pass (654 s)
@@ -121,7 +123,7 @@ input of every spare is on a tie net of its own cluster.
    * - worst distance, logic cell to a whole cluster
      - 26.16 um (``load_slew2553`` to c16)
      - 26.57 um (``_28170_`` to c13)
-   * - leakage of spares and ties at TT
+   * - leakage of spares and ties at TT (``make spare-leakage``)
      - 0.46 uW of 594 uW (0.08%)
      - 0.63 uW of 1,099 uW (0.06%)
 
@@ -208,10 +210,19 @@ The partition's setup slack fell by 8.7 ps. Its worst setup path is now a
 fill-bus input, ``fill_data[152]`` to ``u_bank_array.fill_high_q[24]``,
 whose two hold cells (HB3 and HB2) take 118 ps of the path, and the tree's
 mean arrival at SS fell by 25 ps. The repair after the clock tree started
-from -51.6 ps on ``scan_out[0]`` where release 1.2 started from -40.1 ps,
-and the partition's SLVT cells rose from 1,467 to 3,095. The share stays
-within 25% and the leakage rose by 2.6%; why the repair took so many more
-SLVT cells was not read further.
+from -51.6 ps on ``scan_out[0]`` where release 1.2 started from -40.1 ps.
+It resized 3,165 cells, 1,594 of them to SLVT, and rebuilt 179 cones of
+logic with 229 SLVT buffers, where release 1.2's resized 1,371 cells, 303 of
+them to SLVT; its first sizing pass alone sized 2,307 cells. The
+partition's SLVT cells rose from 1,467 to 3,095, most of them synthesis
+gates (1,182 against 419) and the repair's buffers (740 against 46). The
+share stays within 25% and the leakage rose by 2.6%; why the repair took
+that route was not read further::
+
+       Iter | Removed | Resized | Inserted | ... |    WNS   |    TNS     |  Viol  |  Worst
+          0 |       0 |       0 |        0 | ... |  -51.600 |      -84.8 |      3 | scan_out[0]
+         1s |       0 |    2307 |        0 | ... |   15.408 |    -1349.2 |    299 | texel_out[177]
+      final |     179 |    3165 |      229 | ... |   16.182 |        0.0 |      0 | coord_x_edge
 
 The project's own checks on the same layouts:
 
@@ -272,8 +283,9 @@ What stays weak
   top, at FF.
 - The partition's setup slack fell from +30.1 to +21.4 ps and its SLVT
   share rose from 7.4% to 15.8% of logic cells, both within their targets.
-  The worst path is a fill-bus input behind two hold cells; why the repair
-  after the clock tree took 1,628 more SLVT cells was not read further.
+  The worst path is a fill-bus input behind two hold cells, and why the
+  repair after the clock tree took so many more SLVT cells was not read
+  further.
 - No trial fix was made with the spares, so a fix's timing through a
   cluster up to 30 um away, and the stitching of a spare flip-flop into a
   chain, are untried. The extra clusters of a unit go to its densest place,
