@@ -61,8 +61,36 @@ for byte those of an earlier build of the same inputs.
 Release run
 -----------
 
-``SIGNOFF_RELEASE=1 make signoff`` runs from a clean checkout of commit
-3d4db50 into another empty build folder, with 8 jobs.
+``SIGNOFF_RELEASE=1 make signoff`` then ran from a clean checkout of commit
+3d4db50 into another empty build folder, with 8 jobs. The sign-off ran at
+its release bars and compared its figures with ``runs/signoff.csv``. It
+took 53 minutes, and every step passed::
+
+    signoff: part_build: pass (128 s)
+    signoff: part_signoff: pass (595 s)
+    signoff: top_build: pass (212 s)
+    signoff: top_signoff: pass (1254 s)
+    signoff: own_checks: pass (8 s)
+    signoff: status_bench: pass (40 s)
+    signoff: scan_shift_final: pass (7 s)
+    signoff: flat_timing: pass (26 s)
+    signoff: targets: pass (1 s)
+    signoff: spares: pass (127 s)
+    signoff: latency_routed: pass (187 s)
+    signoff: pin_table: pass (3 s)
+    signoff: exceptions: pass (15 s)
+    signoff: cell_accounting: pass (3 s)
+    signoff: power_hold: pass (23 s)
+    signoff: lane_proof: pass (339 s)
+    signoff: handoff: pass (221 s)
+    signoff: 17 passed, 0 failed
+
+    SIGNOFF PASS psc_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both final DEFs came out byte for byte those of the record run, and the
+table of the hand-off constraints check below is the same in both runs.
+The figures below are those of the record run.
 
 What changed against release 1.2
 --------------------------------

@@ -498,7 +498,7 @@ the arms.
      - :doc:`release_1_2`
    * - release 1.3: ``make signoff`` and the hand-off set from a clean checkout of commit 1aeb921, with spare clusters and the revision field
      - release 1.3
-     - GDS, sign-off of both levels, SIGNOFF PASS, 17 of 17 steps
+     - GDS, sign-off of both levels, SIGNOFF PASS, 17 of 17 steps, and the release run of commit 3d4db50 at the release bars
      - 21.4 (partition), 41.4 (top)
      - 0
      - 4.6 (partition), 3.0 (top)
