@@ -231,10 +231,10 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - ``ID``
      - 31:0
      - RO
-     - 0x5053_4302
+     - 0x5053_4303
      - identification (0x5053_4301 in release 1.1.1 and earlier); bits 7:0
-       are the revision, which a fix of metal alone sets, 0x02 in releases
-       1.2 and 1.3
+       are the revision, which a fix of metal alone sets: 0x02 in releases
+       1.2 and 1.3, 0x03 in release 1.3.1
    * - 0x04
      - ``CTRL``
      - 0 ``START``
@@ -285,6 +285,14 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - RO
      - 0
      - a tile of the current or last frame had its footprint clamped to 40
+   * -
+     -
+     - 6 ``ERROR_SEEN``
+     - W1C
+     - 0
+     - ``AXI_ERROR`` has been 1 since this bit was last cleared: a sticky
+       copy, set while ``AXI_ERROR`` is 1 and cleared by a write of 1 (release
+       1.3.1; 0 in earlier releases)
    * -
      -
      - 31:16 ``FRAMES``
@@ -340,8 +348,10 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - 17:16 ``RESP``
      - RO
      - 0
-     - the ``m_axi_rresp`` of the first beat of the current or last frame
-       whose response was not OKAY, 0 while there is none
+     - the worst ``m_axi_rresp`` of the beats of the current or last frame,
+       the highest value (DECERR over SLVERR over EXOKAY), 0 while every
+       beat was OKAY (release 1.3.1; the first that was not OKAY in earlier
+       releases)
    * -
      -
      - 18 ``ID``
@@ -384,6 +394,36 @@ the new frame, so it sets ``AXI_ERROR``, gives a ``COUNT`` of 1 and sets its
 own ``ERROR`` field. Two reads (``STATUS`` and then ``ERROR``) can return
 different copies, so only the fields of one read are consistent. A configuration write takes effect at the next
 frame start, so writes during a frame never change it.
+
+``STATUS.ERROR_SEEN`` and ``ERROR.RESP`` follow these rules in release 1.3.1,
+the reset and same-cycle cases first:
+
+- ``presetn`` clears ``ERROR_SEEN``. Its register has no reset pin: the
+  synchronized ``presetn`` reaches it through its data path, as it reaches
+  the block's other synchronous resets, so ``ERROR_SEEN`` reads 0 from the
+  first ``pclk`` cycle after the synchronized reset. ``rst_n`` alone leaves
+  it as it is, although the ``AXI_ERROR`` copy returns to 0 once the
+  handshake has run after ``rst_n``.
+- In every ``pclk`` cycle in which the ``AXI_ERROR`` copy is 1, the bit is
+  set. A write of 1 to bit 6 of ``STATUS`` clears it in the cycle in which the
+  write completes (its access phase), unless the ``AXI_ERROR`` copy is 1 in
+  that cycle: set wins over clear, so a write of 1 while ``AXI_ERROR`` is 1
+  leaves the bit 1 and has no later effect. A write of 0 to bit 6 does
+  nothing.
+- A read returns the OR of the stored bit and the ``AXI_ERROR`` copy of the
+  cycle in which it is taken, so within any one read ``ERROR_SEEN`` is 1
+  whenever ``AXI_ERROR`` is 1. After ``AXI_ERROR`` clears at a frame start, the
+  bit stays 1 until a write of 1 clears it.
+- The bit records the copies, not the ``clk`` domain itself. An error whose
+  ``AXI_ERROR`` no copy held, because the next frame started within one
+  handshake (at most 24 ``pclk`` cycles) of the error, is not seen.
+- ``ERROR.RESP`` restarts at a frame start as before: with the response of
+  a beat taken in that cycle, or 0. Each later beat of a burst that is taken
+  replaces it when its ``m_axi_rresp`` is higher, so it holds the highest
+  response from the frame start on. A stray beat's response is not
+  recorded, as before. A DECERR (a bad ``SRC_BASE`` or ``MESH_BASE``) calls
+  for another action than a SLVERR, and a frame that saw both reports the
+  DECERR.
 
 Partition
 ---------
