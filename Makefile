@@ -247,3 +247,4 @@ include flow/pins.mk
 include flow/accounting.mk
 include flow/hold.mk
 include flow/spares.mk
+-include flow/metal_stage.mk

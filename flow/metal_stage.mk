@@ -1,0 +1,53 @@
+# Release 1.3.1: the change of metal alone on release 1.3's routed top. The change list places the
+# gates of eco/metal_changes.json on free spares, the pins move in a session on the released
+# database, the changed nets are routed in a scratch session in which every other net is held as
+# special wiring, and their new wiring is spliced into the released layout.
+METAL := $(BUILD)/psc_top_metal
+METAL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(PART_VIEW_LEF)
+
+$(METAL)/changes.json: $(TOP)/final.odb eco/metal_changes.json scripts/metal_plan.py scripts/spare_finder.py $(PART_VIEW_LEF)
+	$(call logged,$(METAL)/logs/metal_plan.log,python3 scripts/metal_plan.py --def $(TOP)/final.def --lef $(METAL_LEFS) \
+	    --changes eco/metal_changes.json --out $@)
+	@grep "^metal plan" $(METAL)/logs/metal_plan.log
+
+.PHONY: metal-changes spare-finder
+metal-changes: $(METAL)/changes.json
+
+# the nearest free spares of each function to SPARE_AT=X,Y, SPARE_NET or SPARE_INST
+spare-finder: $(TOP)/final.odb
+	@python3 scripts/spare_finder.py --def $(TOP)/final.def --lef $(METAL_LEFS) \
+	    $(if $(SPARE_AT),--at $(SPARE_AT),$(if $(SPARE_NET),--net '$(SPARE_NET)',--inst '$(SPARE_INST)'))
+
+metal_layout_settings = $(patsubst BUILD_DIR=%,BUILD_DIR=$(METAL),$(top_layout_settings)) \
+    METAL_START=$(TOP)/final.odb METAL_CHANGES=$(METAL)/changes.json
+metal_layout_env = $(metal_layout_settings) THREADS=$(THREADS)
+
+# $(call metal_stage,STAMP,OUTPUT,SCRIPT,PREVIOUS STAMP,INPUT FILES)
+define metal_stage
+$(METAL)/stamps/$(1): FORCE $(4)
+	$$(call stage_stamp,$$@,$(4) $(top_flow_files) $(3) $(5),$$(metal_layout_settings) $$(versions))
+
+$(2): $(METAL)/stamps/$(1) $(5)
+	$$(call logged,$(METAL)/logs/$(1).log,$$(metal_layout_env) $$(LAYOUT_RUN) $(3))
+endef
+
+$(eval $(call metal_stage,6_0_connect,$(METAL)/6_0_connect.odb,flow/psc_top_metal/connect.tcl,$(TOP)/stamps/final,$(METAL)/changes.json))
+$(eval $(call metal_stage,6_0_route,$(METAL)/6_0_route_scratch.def,flow/psc_top_metal/route.tcl,$(METAL)/stamps/6_0_connect,$(METAL)/6_0_connect.odb))
+
+$(METAL)/6_1_fill.def: $(METAL)/6_0_route_scratch.def scripts/splice_nets.py
+	$(call logged,$(METAL)/logs/6_1_splice.log,python3 scripts/splice_nets.py --base $(METAL)/6_0_connect.def \
+	    --routed $(METAL)/6_0_route_scratch.def --nets $(METAL)/metal_nets.txt --out $@)
+	@cat $(METAL)/logs/6_1_splice.log
+
+$(eval $(call metal_stage,6_1_fill,$(METAL)/6_1_fill.odb,flow/psc_top_metal/load.tcl,$(METAL)/stamps/6_0_route,$(METAL)/6_1_fill.def))
+$(eval $(call metal_stage,final,$(METAL)/final.odb,flow/psc_top/final.tcl,$(METAL)/stamps/6_1_fill,$(METAL)/6_1_fill.odb flow/psc_top/clock_report.tcl))
+
+$(METAL)/final.def: $(METAL)/final.odb ;
+
+$(METAL)/final.gds: $(METAL)/final.odb $(PART)/final.gds flow/common/gds_merge.py
+	$(call logged,$(METAL)/logs/gds.log,$(GDS_MERGE_RUN) flow/common/gds_merge.py -rd def_file=$(METAL)/final.def \
+	    -rd lef_files='$(TOP_LEFS)' -rd gds_files='$(TOP_CELL_GDS)' -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd block_files=$(abspath $(PART)/final.gds) -rd out_file=$@ -rd allow_empty='fakeram.*')
+
+.PHONY: metal-layout
+metal-layout: $(METAL)/final.odb $(METAL)/final.gds

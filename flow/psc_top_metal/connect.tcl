@@ -1,0 +1,68 @@
+source flow/psc_top/setup.tcl
+
+read_stage $::env(METAL_START)
+set block [ord::get_db_block]
+set moves [split [string trim [read [open [file rootname $::env(METAL_CHANGES)]_moves.txt]]] \n]
+
+proc find_iterm {reference} {
+    set at [string last / $reference]
+    set inst [[ord::get_db_block] findInst [string range $reference 0 [expr {$at - 1}]]]
+    if {$inst eq "NULL"} { error "no instance in $reference" }
+    set iterm [$inst findITerm [string range $reference [expr {$at + 1}] end]]
+    if {$iterm eq "NULL"} { error "no pin $reference" }
+    return $iterm
+}
+
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $name] }
+    return $net
+}
+
+# each pin leaves its old net for its new one, which must be the net that the plan read
+proc move_pin {reference old new} {
+    set iterm [find_iterm $reference]
+    set net [$iterm getNet]
+    set current [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$current ne $old} { error "$reference is on '$current', not on '$old' as planned" }
+    foreach name [list $old $new] {
+        if {$name ne ""} { [net_named $name] setDoNotTouch 0 }
+    }
+    $iterm disconnect
+    $iterm connect [net_named $new]
+}
+
+# pins of spares and of released cells, with dont_touch lifted from a spare while it changes
+set moved 0
+foreach line $moves {
+    lassign $line kind reference old new
+    if {$kind ne "move"} continue
+    set inst [$block findInst [string range $reference 0 [expr {[string last / $reference] - 1}]]]
+    set untouched [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    move_pin $reference [expr {$old eq "-" ? "" : $old}] $new
+    $inst setDoNotTouch $untouched
+    incr moved
+}
+
+# the wires of every changed net go, so that only those nets are routed again
+set destroyed 0
+set net_list {}
+foreach line $moves {
+    lassign $line kind name
+    if {$kind ne "net"} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name after the changes" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    lappend net_list $name
+}
+puts "metal fix: $moved pins moved, wires of $destroyed of [llength $net_list] changed nets removed"
+
+set out [open $build_dir/metal_nets.txt w]
+puts $out [join $net_list \n]
+close $out
+save_stage 6_0_connect
