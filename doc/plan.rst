@@ -1798,3 +1798,139 @@ a bad case that must fail. It reports the spares by function and cluster,
 the share of the logic cells, the worst distance, and any spare input not
 tied by its own cluster, output not open, or spare in a scan chain or on
 the clock tree.
+
+Metal fix of release 1.3.1
+--------------------------
+
+Release 1.3.1 changes release 1.3's routed top in metal alone. It adds
+``STATUS.ERROR_SEEN``, makes ``ERROR.RESP`` the worst response of the frame
+and sets the revision to 0x03, as the interface's register table and its
+rules for those fields state. Every cell of release 1.3 keeps its place and
+size, and the partition does not change. The RTL and bench of release 1.3
+stay as released, so that the build makes release 1.3's databases again,
+and the change is a patch of each, applied to copies.
+
+Gates of the change
+~~~~~~~~~~~~~~~~~~~
+
+Names of the form ``_n_`` are those of release 1.3's final netlist, which
+the build makes again byte for byte. The change list checks each of them,
+its cell type and the nets on its pins before it moves a pin. Flip-flops of
+the kit give only the complement (QN), so *a1* below is ``error_resp[1]``
+and *~a1* its QN. *P1* and *P0* are a taken beat's response bits (``pin_new``
+and ``pin_resp``), *fs* is the frame start and *R* is the synchronized
+``rst_n``.
+
+``ERROR.RESP`` (``clk``, 1.125 GHz). Release 1.3 computes bit 1 as
+``AO32(P1, R, ~(a0 & ~fs), a1, ~fs & R)`` and bit 0 as
+``OA331(a0 & ~fs, P0, P0, a0 & ~fs, ~a1, fs, R)``. The worst response needs
+bit 1 to take *P1* whenever a beat is taken, and bit 0 to follow the higher
+of the two values. Three spares of one cluster do it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Drives
+   * - OAI21
+     - *P1* | *~a1*
+     - ``pin_new`` QN, ``pin_resp[1]`` QN, *a1* (``_30330_``)
+     - ``_30453_`` B2 (was *~a1*), ``_30455_`` A3 (was ``_30454_``)
+   * - NAND2
+     - *a1* | ~*P1*
+     - ``error_resp[1]`` QN, *P1* (``_30399_``)
+     - the AO22
+   * - AO22 (B tied low)
+     - (*a0* & ~*fs*) & (*a1* | ~*P1*)
+     - ``_30452_``, the NAND2
+     - ``_30453_`` A1 (was *a0* & ~*fs*)
+
+Bit 1 becomes ``R & (P1 | a1 & ~fs)``, since the OAI21 is 1 whenever *P1*
+is. Bit 0 becomes
+``(a0 & ~fs & (a1 | ~P1) | P0) & (a0 & ~fs | P1 | ~a1 | fs) & R``. Both were
+compared with the patched RTL's rule over all 128 values of their seven
+inputs, and sign-off's equivalence check proves the whole netlist.
+
+``STATUS.ERROR_SEEN`` (``pclk``). The new register is the cluster's spare
+flip-flop, whose QN is *~seen*. *clear* is a completed write of 1 to bit 6
+of ``STATUS``, *~axi* is the QN of the ``AXI_ERROR`` copy and *~presetn* is
+the synchronized ``presetn`` as a QN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Drives
+   * - AO32 (B tied low)
+     - *clear*
+     - ``apb_pwdata[6]``'s input buffer, the write strobe
+       (``rebuffer3808``), the ``STATUS`` decode (``_29845_``)
+     - the OAI21
+   * - OAI21
+     - *axi* | *seen* & ~*clear*
+     - *~seen*, *clear*, *~axi*
+     - the inverter
+   * - INV
+     - its complement
+     - the OAI21
+     - the NOR2
+   * - NOR2
+     - *presetn* & (*axi* | *seen* & ~*clear*)
+     - *~presetn* (``rebuffer629``), the inverter
+     - the flip-flop's D
+   * - SDFH
+     - *seen*
+     - the NOR2, a ``pclk`` leaf, ``scan_en``, the chain
+     - the NAND2, the OAI21, the chain
+   * - NAND2
+     - *seen* | *axi*
+     - *~seen*, *~axi*
+     - the AO22
+   * - AO22
+     - ``STATUS`` decode & (*seen* | *axi*) | old read bit
+     - ``_29845_``, the NAND2, ``_29884_`` on both B inputs
+     - ``prdata_q[6]`` D (was ``_29884_``)
+
+The read register's bit 6 gets the term in front of its old input, whose
+``STATUS`` term was 0.
+
+The revision's bit 0 moves from its tie-low to the tie-high beside it. No
+spare tie-high is used: a tie-high whose output is open has no pin on any
+net, so the netlist comparison of sign-off's frozen check sees it as absent
+and counts it as added once it drives a net. Where a gate needs a constant
+1, the fix repeats an input or uses a net that is 1 whenever the term
+counts.
+
+Spares, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change list takes each group of gates from the nearest cluster that has
+them all free, measured from the centre of the pins that the group joins,
+by the spare finder's rule (x plus y to the spare's centre). The flip-flop
+joins the ungated ``pclk`` leaf whose driver is nearest, since the register
+has no enable, and its scan enable is that of the flip-flop after it in the
+chain. It is cut into the ``pclk`` chain link that adds the least wire,
+leaving out synchronizers. One more inversion follows it in that chain.
+The new links' hold at the fast corner and the leaf's skew are reported
+with the changed paths.
+
+Routing
+~~~~~~~
+
+Every net whose pins change is routed again, the tie nets that the spares
+leave among them, and no other. The pins move on the released database,
+the wires of the changed nets go, and a scratch session reads that layout
+as DEF, turns every other net into special wiring with its shapes, and
+routes the changed nets on M2 to M7. Their wiring is spliced into the
+released layout, so that every other net keeps its shapes byte for byte.
+The router adds V1 vias on the cells' M1 pins and no M1 wire.
+
+Sign-off's frozen check counts a via on both of its layers, so it can hold
+M8, M9, V7 to V9, the pad layer and V0, but M1 only together with V1, which
+the fix must change. M1 is held by the router's bottom layer and by the
+layer-by-layer comparison of the GDS of both releases, which lists the
+masks that change.
