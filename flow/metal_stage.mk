@@ -51,3 +51,21 @@ $(METAL)/final.gds: $(METAL)/final.odb $(PART)/final.gds flow/common/gds_merge.p
 
 .PHONY: metal-layout
 metal-layout: $(METAL)/final.odb $(METAL)/final.gds
+
+# every net whose entry differs from the released layout must be one that the change list
+# changes, and the supply nets must not differ; a copy with one more net moved must fail
+metal_nets_check = python3 scripts/metal_nets_check.py --start $(TOP)/final.def --final $(1) --changes $(METAL)/changes.json
+
+.PHONY: metal-nets-check metal-nets-check-fails
+metal-nets-check: $(METAL)/final.odb scripts/metal_nets_check.py
+	@$(call metal_nets_check,$(METAL)/final.def)
+
+metal-nets-check-fails: $(METAL)/final.odb scripts/metal_nets_check.py tests/cases/make_nets_case.py
+	@mkdir -p $(METAL)/check_cases
+	@python3 tests/cases/make_nets_case.py $(METAL)/final.def $(METAL)/changes.json $(METAL)/check_cases/one_more_net.def
+	@if $(call metal_nets_check,$(METAL)/check_cases/one_more_net.def) > $(METAL)/check_cases/one_more_net.log 2>&1; then \
+	    echo "the metal nets check passed a layout with one more net moved"; exit 1; fi
+	@grep -q "changed, but the change list does not change it" $(METAL)/check_cases/one_more_net.log || \
+	    { tail -3 $(METAL)/check_cases/one_more_net.log; echo "the metal nets check failed the bad case, but not for its own reason"; exit 1; }
+	@grep "^FAIL" $(METAL)/check_cases/one_more_net.log
+	@echo "the metal nets check rejects the bad case, as it must"
