@@ -248,3 +248,4 @@ include flow/accounting.mk
 include flow/hold.mk
 include flow/spares.mk
 -include flow/metal_stage.mk
+-include flow/metal_reports.mk
