@@ -247,5 +247,6 @@ include flow/pins.mk
 include flow/accounting.mk
 include flow/hold.mk
 include flow/spares.mk
--include flow/metal_stage.mk
--include flow/metal_reports.mk
+include flow/metal_stage.mk
+include flow/masks.mk
+include flow/metal_reports.mk

@@ -6,9 +6,16 @@ SPARE_TOP_DEF ?= $(TOP)/final.def
 SPARE_BAD_CASE := tests/cases/spares_bad.tcl
 SPARE_RUN = $(VIEWER_RUN) scripts/check_spares.tcl
 
+# release 1.3.1's top, the metal fix of release 1.3's, with its change list; the metal stage's
+# include comes after this one, so its folder is spelled out here
+SPARE_METAL_DEF ?= $(BUILD)/psc_top_metal/final.def
+SPARE_METAL_CHANGES ?= $(BUILD)/psc_top_metal/changes.json
+
 spare_part_env = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(PART_MACROS)' SPARE_SETTINGS=flow/psc_part/settings.tcl
 spare_top_env = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(TOP_MACROS)' PART_LEF=$(PART_VIEW_LEF) \
-    SPARE_SETTINGS=flow/psc_top/settings.tcl
+    SPARE_SETTINGS=flow/psc_top/settings.tcl SPARE_REVISION=0x02
+spare_metal_env = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(TOP_MACROS)' PART_LEF=$(PART_VIEW_LEF) \
+    SPARE_SETTINGS=flow/psc_top/settings.tcl SPARE_REVISION=0x03 SPARE_CHANGES=$(SPARE_METAL_CHANGES)
 
 # the final stage writes its DEF beside its database
 $(PART)/final.def $(TOP)/final.def: %.def: %.odb ;
@@ -18,7 +25,7 @@ $(PART)/final.def $(TOP)/final.def: %.def: %.odb ;
 define spare_check
 	@mkdir -p $(SPARE_DIR)
 	@$(2) SPARE_DEF=$(3) SPARE_REPORT=$(SPARE_DIR)/$(1).txt $(SPARE_RUN) > $(SPARE_DIR)/$(1).log 2>&1; \
-	    status=$$?; grep "^FAIL\|^worst distance\|^[0-9]* clusters\|^spare check:" $(SPARE_DIR)/$(1).log; \
+	    status=$$?; grep "^FAIL\|^[0-9]* spares used,\|^worst distance\|^[0-9]* clusters\|^revision field\|^spare check:" $(SPARE_DIR)/$(1).log; \
 	    grep -qx "spare check: 0 failures" $(SPARE_DIR)/$(1).log && [ $$status -eq 0 ] || \
 	    { grep -q "^spare check:" $(SPARE_DIR)/$(1).log || tail -5 $(SPARE_DIR)/$(1).log; \
 	      echo "the spare check of $(1) failed, log in $(SPARE_DIR)/$(1).log"; exit 1; }
@@ -77,6 +84,35 @@ spare-check-revision-fails: $(SPARE_TOP_DEF) $(PART_VIEW_LEF) tests/cases/spares
 	        { grep "^FAIL" $(SPARE_DIR)/psc_top_revision_bad.log | head; echo "the spare check gave no failure '$$pattern' on the revision bad case"; exit 1; }; \
 	done
 	@echo "the spare check rejects the revision bad case on both faults, as it must"
+
+# Spares that the change list uses are held to its rows, every other spare to the rules of a free
+# one, and the revision field must read 0x03.
+.PHONY: spare-check-metal spare-check-metal-fails
+spare-check-metal: $(SPARE_METAL_DEF) $(SPARE_METAL_CHANGES) $(PART_VIEW_LEF) scripts/check_spares.tcl flow/psc_top/settings.tcl
+	$(call spare_check,psc_top_metal,$(spare_metal_env),$(SPARE_METAL_DEF))
+
+# The metal bad case leaves the spare flop out of the change list, lists a pin of another used
+# spare on a net where the layout does not have it, and expects release 1.3's revision. The check
+# must hold the flop to the rules of a free spare, see the pin apart from its row and read 0x03.
+spare_metal_fails := \
+    'input spare_c[0-9]*_flop/CLK is on the clock tree' \
+    'output spare_c[0-9]*_flop/QN is not open' \
+    'used spare input .* is on net .*, the change list gives' \
+    'the revision field reads 0x03, not 0x02'
+
+spare-check-metal-fails: $(SPARE_METAL_DEF) $(SPARE_METAL_CHANGES) $(PART_VIEW_LEF) tests/cases/spares_metal_bad.tcl scripts/check_spares.tcl flow/psc_top/settings.tcl
+	@mkdir -p $(SPARE_DIR)
+	@tclsh tests/cases/spares_metal_bad.tcl $(SPARE_METAL_CHANGES) $(SPARE_DIR)/psc_top_metal_bad_changes.json
+	@if $(spare_metal_env) SPARE_CHANGES=$(SPARE_DIR)/psc_top_metal_bad_changes.json SPARE_REVISION=0x02 SPARE_DEF=$(SPARE_METAL_DEF) \
+	    SPARE_REPORT=$(SPARE_DIR)/psc_top_metal_bad.txt $(SPARE_RUN) > $(SPARE_DIR)/psc_top_metal_bad.log 2>&1; then \
+	    echo "the spare check passed the metal bad case"; exit 1; fi
+	@grep -q "^spare check: [1-9][0-9]* failures" $(SPARE_DIR)/psc_top_metal_bad.log || \
+	    { tail -5 $(SPARE_DIR)/psc_top_metal_bad.log; echo "the spare check did not run to its end on the metal bad case"; exit 1; }
+	@for pattern in $(spare_metal_fails); do \
+	    grep -m1 "^FAIL: $$pattern" $(SPARE_DIR)/psc_top_metal_bad.log || \
+	        { grep "^FAIL" $(SPARE_DIR)/psc_top_metal_bad.log | head; echo "the spare check gave no failure '$$pattern' on the metal bad case"; exit 1; }; \
+	done
+	@echo "the spare check rejects the metal bad case on all four faults, as it must"
 
 # pictures of both final layouts with the spare clusters marked, for the run record
 .PHONY: spare-pictures

@@ -36,7 +36,9 @@ if {[info exists ::env(MACROS)]} {
 if {[info exists ::env(PART_LEF)] && $::env(PART_LEF) ne ""} { lappend lefs $::env(PART_LEF) }
 set mutation ""
 if {[info exists ::env(SPARE_MUTATION)] && $::env(SPARE_MUTATION) ne ""} { set mutation $::env(SPARE_MUTATION) }
-foreach file [concat $lefs [list $::env(SPARE_DEF) $::env(SPARE_SETTINGS)] $mutation] {
+set changes_file ""
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} { set changes_file $::env(SPARE_CHANGES) }
+foreach file [concat $lefs [list $::env(SPARE_DEF) $::env(SPARE_SETTINGS)] $mutation $changes_file] {
     if {![file isfile $file]} { fail "missing file $file" }
 }
 if {$failures} finish
@@ -56,14 +58,7 @@ foreach name {spare_cells spare_distance} {
     }
 }
 set revision_prefix ""
-if {[$settings eval {info exists revision_prefix}]} {
-    set revision_prefix [$settings eval {set revision_prefix}]
-    if {![$settings eval {info exists revision_value}]} {
-        fail "$::env(SPARE_SETTINGS) sets revision_prefix but no revision_value"
-    } else {
-        set revision_value [$settings eval {set revision_value}]
-    }
-}
+if {[$settings eval {info exists revision_prefix}]} { set revision_prefix [$settings eval {set revision_prefix}] }
 interp delete $settings
 if {$failures} finish
 if {[catch {dict size $spare_cells} roles] || $roles == 0 || [llength $spare_cells] != 2 * $roles} {
@@ -75,6 +70,18 @@ dict for {role master} $spare_cells {
 }
 if {![string is double -strict $spare_distance] || $spare_distance <= 0} {
     fail "spare_distance is no distance in um: $spare_distance"
+}
+
+# The expected revision belongs to the release, not to the level's settings, since a metal fix
+# changes it on the same layout.
+if {$revision_prefix ne ""} {
+    if {![info exists ::env(SPARE_REVISION)] || $::env(SPARE_REVISION) eq ""} {
+        fail "SPARE_REVISION is not set, and $::env(SPARE_SETTINGS) gives a revision field"
+    } elseif {![string is integer -strict $::env(SPARE_REVISION)] || $::env(SPARE_REVISION) < 0 || $::env(SPARE_REVISION) > 255} {
+        fail "SPARE_REVISION is no byte: $::env(SPARE_REVISION)"
+    } else {
+        set revision_value [expr {$::env(SPARE_REVISION)}]
+    }
 }
 if {$failures} finish
 set tie_masters {tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
@@ -95,6 +102,50 @@ dict for {role master} [dict merge $spare_cells $tie_masters] {
 }
 if {$failures} finish
 say "spare cells of $level in $::env(SPARE_DEF)"
+
+# names as the change list writes them, without the DEF's escapes
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+# spares that the change list uses, by instance, and the pins of used spares on each net
+set used {}
+set joined_by {}
+if {$changes_file ne ""} {
+    package require json
+    set channel [open $changes_file]
+    set text [read $channel]
+    close $channel
+    if {[catch {json::json2dict $text} change_list] || [catch {dict get $change_list spares} rows]} {
+        fail "$changes_file is no change list with spares"
+        finish
+    }
+    foreach row $rows {
+        set keys {instance cluster function gate master location pins output loads}
+        if {[catch {dict size $row}] || [llength [lmap key $keys { if {[dict exists $row $key]} continue; set key }]]} {
+            fail "a spare of the change list lacks one of $keys: [string range $row 0 120]"
+            continue
+        }
+        set instance [dict get $row instance]
+        if {![regexp {^spare_c([0-9][0-9])_} $instance -> cluster] || "c$cluster" ne [dict get $row cluster]} {
+            fail "the change list uses $instance in cluster [dict get $row cluster], which is no spare of that cluster"
+            continue
+        }
+        if {[dict exists $used $instance]} {
+            fail "the change list uses $instance twice"
+            continue
+        }
+        if {[catch {dict get $row output net} output_net] || [catch {dict get $row output pin}] || [catch {
+            dict for {pin nets} [dict get $row pins] { dict lappend joined_by [dict get $nets new] $instance/$pin }
+        }]} {
+            fail "the change list gives no net for each pin of $instance"
+            continue
+        }
+        dict set used $instance $row
+    }
+    say "[dict size $used] spares used by $changes_file"
+}
+if {$failures} finish
 
 # The bad case runs in a scope of its own on the layout as read.
 if {$mutation ne ""} {
@@ -146,6 +197,16 @@ proc net_kind {net} {
     return logic
 }
 
+# a net that a tie cell of the cluster drives alone
+proc on_cluster_tie {net cluster} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName] }
+    }
+    return [expr {[llength $drivers] == 1 && [regexp "^spare_c${cluster}_tie(lo\[0-9\]+|hi0)\$" [lindex $drivers 0]]}]
+}
+
 # spares by cluster, and logic cells
 set spare_name {^spare_c([0-9][0-9])_(.+)$}
 set clusters {}
@@ -191,10 +252,15 @@ if {![dict size $clusters]} {
 set complete {}
 set notes {}
 set by_master {}
+set used_found {}
+set used_rows {}
+set used_faults 0
+set used_spares 0
 foreach cluster [lsort [dict keys $clusters]] {
     set members [dict get $clusters $cluster members]
     set faults {}
     set missing {}
+    set used_roles {}
     foreach role [dict keys $spare_cells] {
         if {![dict exists $members $role]} { lappend missing $role }
     }
@@ -222,6 +288,88 @@ foreach cluster [lsort [dict keys $clusters]] {
             lappend faults "$role [string tolower [$inst getPlacementStatus]]"
         }
 
+        # A used spare stands where the change list found it, each listed pin on its new net,
+        # every other input on its tie, and its output on the listed net with exactly the listed
+        # loads and the used spares that the change list joins to it.
+        if {[dict exists $used $name]} {
+            set row [dict get $used $name]
+            dict set used_found $name 1
+            lappend used_roles $role
+            if {!$is_tie} { incr used_spares }
+            set before $failures
+            if {[dict get $row master] ne $master} {
+                fail "used spare $name is a $master, the change list gives [dict get $row master]"
+            }
+            lassign [centre $inst] x y
+            lassign [dict get $row location] listed_x listed_y
+            if {![string is double -strict $listed_x] || ![string is double -strict $listed_y] ||
+                abs($x - $listed_x) > 0.001 || abs($y - $listed_y) > 0.001} {
+                fail [format "used spare %s stands at (%.3f, %.3f), the change list at (%s)" $name $x $y [join [dict get $row location] {, }]]
+            }
+            set pins [dict get $row pins]
+            set nets {}
+            set inputs {}
+            foreach iterm [signal_iterms $inst INPUT] {
+                set pin [[$iterm getMTerm] getName]
+                lappend inputs $pin
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+                if {[dict exists $pins $pin]} {
+                    set wanted [dict get $pins $pin new]
+                    if {$net_name ne $wanted} { fail "used spare input [pin_name $iterm] is on net '$net_name', the change list gives $wanted" }
+                    lappend nets "$pin $net_name"
+                } elseif {![on_cluster_tie $net $cluster]} {
+                    fail "used spare input [pin_name $iterm] is on net '$net_name', which the change list does not give and no tie of cluster $cluster drives"
+                }
+            }
+            foreach pin [dict keys $pins] {
+                if {$pin ni $inputs} { fail "the change list joins $name/$pin, which is no input of $master" }
+            }
+            set output_pin [dict get $row output pin]
+            set output_net [dict get $row output net]
+            set outputs {}
+            foreach iterm [signal_iterms $inst OUTPUT] {
+                set pin [[$iterm getMTerm] getName]
+                lappend outputs $pin
+                set net [$iterm getNet]
+                set reached {}
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {$other ne $iterm} { lappend reached [plain [pin_name $other]] }
+                    }
+                    foreach bterm [$net getBTerms] { lappend reached "port [$bterm getName]" }
+                }
+                if {$pin ne $output_pin} {
+                    if {[llength $reached]} { fail "output [pin_name $iterm] of used spare $name is not open, the change list joins $output_pin alone" }
+                    continue
+                }
+                set net_name [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+                if {$net_name ne $output_net} {
+                    fail "used spare output [pin_name $iterm] is on net '$net_name', the change list gives $output_net"
+                    continue
+                }
+                set wanted [concat [dict get $row loads] [expr {[dict exists $joined_by $output_net] ? [dict get $joined_by $output_net] : {}}]]
+                set wanted [lsort -unique $wanted]
+                set reached [lsort -unique $reached]
+                set extra [lmap load $reached { if {$load in $wanted} continue; set load }]
+                set lacking [lmap load $wanted { if {$load in $reached} continue; set load }]
+                set faults_of_net {}
+                if {[llength $extra]} { lappend faults_of_net "also reaches [join $extra {, }]" }
+                if {[llength $lacking]} { lappend faults_of_net "does not reach [join $lacking {, }]" }
+                if {[llength $faults_of_net]} {
+                    fail "net $output_net of used spare $name [join $faults_of_net { and }], against the change list"
+                }
+                lappend nets "$pin $output_net"
+            }
+            if {$output_pin ni $outputs} { fail "the change list takes $name/$output_pin, which is no output of $master" }
+            if {$failures > $before} {
+                incr used_faults
+                lappend faults "$role not joined as listed"
+            }
+            lappend used_rows [list $name [dict get $row cluster] [dict get $row function] [dict get $row gate] [join $nets {, }]]
+            continue
+        }
+
         # inputs: each on a net that a tie cell of the cluster drives alone
         foreach iterm [signal_iterms $inst INPUT] {
             set net [$iterm getNet]
@@ -230,12 +378,7 @@ foreach cluster [lsort [dict keys $clusters]] {
                 lappend faults "$role input open"
                 continue
             }
-            set drivers {}
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName] }
-            }
-            if {[llength $drivers] == 1 && ![llength [$net getBTerms]] &&
-                [regexp "^spare_c${cluster}_tie(lo\[0-9\]+|hi0)\$" [lindex $drivers 0]]} continue
+            if {[on_cluster_tie $net $cluster]} continue
             switch -- [net_kind $net] {
                 clock { fail "input [pin_name $iterm] is on the clock tree (net [$net getName])" }
                 scan { fail "input [pin_name $iterm] is in a scan chain (net [$net getName])" }
@@ -308,13 +451,21 @@ foreach cluster [lsort [dict keys $clusters]] {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     set status [expr {[llength $faults] ? [join [lsort -unique $faults] {, }] : "complete"}]
+    if {[llength $used_roles]} {
+        set status "[llength $used_roles] used ([join [lsort $used_roles] {, }])[expr {[llength $faults] ? ", $status" : ""}]"
+    }
     dict set clusters $cluster row [list c$cluster $x $y $spares $ties $status]
-    if {![llength $faults]} {
+
+    # a cluster with a used spare no longer counts as whole for the next fix
+    if {![llength $faults] && ![llength $used_roles]} {
         lappend complete [list c$cluster [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
                               [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
     }
 }
 foreach note $notes { say "note: $note" }
+dict for {name row} $used {
+    if {![dict exists $used_found $name]} { fail "the change list uses $name, which is no member of a cluster in $level" }
+}
 
 # spares by master
 say ""
@@ -348,10 +499,21 @@ foreach cluster [lsort [dict keys $clusters]] {
     lassign [dict get $clusters $cluster row] name x y spares ties status
     say [format $format $name [format %.2f $x] [format %.2f $y] $spares $ties $status]
 }
+
+# used spares, apart
+if {$changes_file ne ""} {
+    say ""
+    say "used spares, from $changes_file"
+    set format "%-18s %-8s %-10s %-22s %s"
+    say [format $format instance cluster function gate nets]
+    foreach row [lsort -index 0 $used_rows] { say [format $format {*}$row] }
+    say [format "%d spares used, %d not joined as the change list gives" [llength $used_rows] $used_faults]
+}
+
 say ""
-set share [expr {[llength $logic] ? 100.0 * $spare_total / [llength $logic] : 0.0}]
-say [format "%d clusters, %d complete; %d spare cells and %d tie cells; spare cells %.2f%% of %d logic cells" \
-         [dict size $clusters] [llength $complete] $spare_total $tie_total $share [llength $logic]]
+set share [expr {[llength $logic] ? 100.0 * ($spare_total - $used_spares) / [llength $logic] : 0.0}]
+say [format "%d clusters, %d complete; %d spare cells, %d of them used, and %d tie cells; free spare cells %.2f%% of %d logic cells" \
+         [dict size $clusters] [llength $complete] $spare_total $used_spares $tie_total $share [llength $logic]]
 
 # Distance from each logic cell to its nearest complete cluster, where the distance to a cluster
 # is the largest Manhattan distance to any of its members.
