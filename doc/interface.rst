@@ -290,9 +290,9 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - 6 ``ERROR_SEEN``
      - W1C
      - 0
-     - ``AXI_ERROR`` has been 1 since this bit was last cleared: a sticky
-       copy, set while ``AXI_ERROR`` is 1 and cleared by a write of 1 (release
-       1.3.1; 0 in earlier releases)
+     - the ``AXI_ERROR`` copy has been 1 since this bit was last cleared: a
+       sticky copy, set while the copy is 1 and cleared by a write of 1
+       (release 1.3.1; 0 in earlier releases)
    * -
      -
      - 31:16 ``FRAMES``
@@ -348,10 +348,10 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - 17:16 ``RESP``
      - RO
      - 0
-     - the worst ``m_axi_rresp`` of the beats of the current or last frame,
-       the highest value (DECERR over SLVERR over EXOKAY), 0 while every
-       beat was OKAY (release 1.3.1; the first that was not OKAY in earlier
-       releases)
+     - the worst ``m_axi_rresp`` of the beats of a burst in the current or
+       last frame, the highest value (DECERR over SLVERR over EXOKAY), 0
+       while every such beat was OKAY (release 1.3.1; the first that was not
+       OKAY in earlier releases)
    * -
      -
      - 18 ``ID``
@@ -400,9 +400,11 @@ the reset and same-cycle cases first:
 
 - ``presetn`` clears ``ERROR_SEEN``. Its register has no reset pin: the
   synchronized ``presetn`` reaches it through its data path, as it reaches
-  the block's other synchronous resets, so ``ERROR_SEEN`` reads 0 from the
-  first ``pclk`` cycle after the synchronized reset. ``rst_n`` alone leaves
-  it as it is, although the ``AXI_ERROR`` copy returns to 0 once the
+  the block's other synchronous resets, so the stored bit is 0 from the
+  first ``pclk`` cycle after the synchronized reset. ``presetn`` does not
+  reach the ``clk`` domain, so if the engine's ``AXI_ERROR`` is still 1, the
+  first handshake after ``presetn`` sets the bit again. ``rst_n`` alone
+  leaves it as it is, although the ``AXI_ERROR`` copy returns to 0 once the
   handshake has run after ``rst_n``.
 - In every ``pclk`` cycle in which the ``AXI_ERROR`` copy is 1, the bit is
   set. A write of 1 to bit 6 of ``STATUS`` clears it in the cycle in which the
@@ -411,14 +413,16 @@ the reset and same-cycle cases first:
   leaves the bit 1 and has no later effect. A write of 0 to bit 6 does
   nothing.
 - A read returns the OR of the stored bit and the ``AXI_ERROR`` copy of the
-  cycle in which it is taken, so within any one read ``ERROR_SEEN`` is 1
-  whenever ``AXI_ERROR`` is 1. After ``AXI_ERROR`` clears at a frame start, the
+  cycle of its setup phase, in which the read data are taken, so within any
+  one read ``ERROR_SEEN`` is 1 whenever ``AXI_ERROR`` is 1. After ``AXI_ERROR`` clears at a frame start, the
   bit stays 1 until a write of 1 clears it.
-- The bit records the copies, not the ``clk`` domain itself. An error whose
-  ``AXI_ERROR`` no copy held, because the next frame started within one
-  handshake (at most 24 ``pclk`` cycles) of the error, is not seen.
+- The bit records the copies, not the ``clk`` domain itself. It is set
+  within one handshake (at most 24 ``pclk`` cycles) of the error. An error
+  whose ``AXI_ERROR`` no copy held, because the next frame started or
+  ``rst_n`` fell within one handshake of it, is not seen.
 - ``ERROR.RESP`` restarts at a frame start as before: with the response of
-  a beat taken in that cycle, or 0. Each later beat of a burst that is taken
+  the beat whose error is taken in that cycle (its handshake was in the
+  cycle before), or 0. Each later beat of a burst that is taken
   replaces it when its ``m_axi_rresp`` is higher, so it holds the highest
   response from the frame start on. A stray beat's response is not
   recorded, as before. A DECERR (a bad ``SRC_BASE`` or ``MESH_BASE``) calls

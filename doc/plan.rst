@@ -1825,7 +1825,9 @@ and ``pin_resp``), *fs* is the frame start and *R* is the synchronized
 ``AO32(P1, R, ~(a0 & ~fs), a1, ~fs & R)`` and bit 0 as
 ``OA331(a0 & ~fs, P0, P0, a0 & ~fs, ~a1, fs, R)``. The worst response needs
 bit 1 to take *P1* whenever a beat is taken, and bit 0 to follow the higher
-of the two values. Three spares of one cluster do it:
+of the two values. Four spares of one cluster beside the ``error_resp``
+registers do it, fed by *P1*, whose wire already runs there, so that the
+weak outputs of ``pin_new`` and ``pin_resp`` gain no load:
 
 .. list-table::
    :header-rows: 1
@@ -1834,13 +1836,17 @@ of the two values. Three spares of one cluster do it:
      - Function
      - Inputs
      - Drives
-   * - OAI21
+   * - INV
+     - ~*P1*
+     - *P1* (``_30399_``)
+     - the OAI21
+   * - OAI21 (A2 tied low)
      - *P1* | *~a1*
-     - ``pin_new`` QN, ``pin_resp[1]`` QN, *a1* (``_30330_``)
+     - the inverter, *a1* (``_30330_``)
      - ``_30453_`` B2 (was *~a1*), ``_30455_`` A3 (was ``_30454_``)
    * - NAND2
      - *a1* | ~*P1*
-     - ``error_resp[1]`` QN, *P1* (``_30399_``)
+     - ``error_resp[1]`` QN, *P1*
      - the AO22
    * - AO22 (B tied low)
      - (*a0* & ~*fs*) & (*a1* | ~*P1*)
@@ -1849,9 +1855,11 @@ of the two values. Three spares of one cluster do it:
 
 Bit 1 becomes ``R & (P1 | a1 & ~fs)``, since the OAI21 is 1 whenever *P1*
 is. Bit 0 becomes
-``(a0 & ~fs & (a1 | ~P1) | P0) & (a0 & ~fs | P1 | ~a1 | fs) & R``. Both were
-compared with the patched RTL's rule over all 128 values of their seven
-inputs, and sign-off's equivalence check proves the whole netlist.
+``(a0 & ~fs & (a1 | ~P1) | P0) & (a0 & ~fs | P1 | ~a1 | fs) & R``.
+``make metal-gate-table`` compares these gates, and those of
+``ERROR_SEEN`` below, with the patched RTL's rules over all values of their
+inputs (128 for the response), and fails on release 1.3's gates. Sign-off's
+equivalence check proves the whole netlist against the patched RTL.
 
 ``STATUS.ERROR_SEEN`` (``pclk``). The new register is the cluster's spare
 flip-flop, whose QN is *~seen*. *clear* is a completed write of 1 to bit 6
@@ -1909,11 +1917,11 @@ Spares, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The change list takes each group of gates from the nearest cluster that has
-them all free, measured from the centre of the pins that the group joins,
-by the spare finder's rule (x plus y to the spare's centre). The flip-flop
-joins the ungated ``pclk`` leaf whose driver is nearest, since the register
-has no enable, and its scan enable is that of the flip-flop after it in the
-chain. It is cut into the ``pclk`` chain link that adds the least wire,
+them all free, measured x plus y from the centre of the pins that the group
+joins to the cluster's flip-flop. The flip-flop joins the ungated ``pclk``
+leaf whose driver is nearest, since the register has no enable, and its
+scan enable is that of the flip-flop after it in the chain, a net of 33
+loads that is routed again whole. It is cut into the ``pclk`` chain link that adds the least wire,
 leaving out synchronizers. One more inversion follows it in that chain.
 The new links' hold at the fast corner and the leaf's skew are reported
 with the changed paths.
@@ -1928,6 +1936,24 @@ as DEF, turns every other net into special wiring with its shapes, and
 routes the changed nets on M2 to M7. Their wiring is spliced into the
 released layout, so that every other net keeps its shapes byte for byte.
 The router adds V1 vias on the cells' M1 pins and no M1 wire.
+
+Special wiring has no non-default rule, so each shape of a held clock net
+also gets an obstruction as wide as its rule's extra spacing (18 nm on M2
+and M3, 24 on M4 and M5, 32 on M6 and M7). The router then keeps the
+changed nets at the clock tree's double spacing, and reports the held
+shapes against their own obstructions, which it can't mend and which the
+stage does not count. ``make metal-ndr-spacing`` measures every wire of the
+changed nets against the clock wires in the final DEF. A first layout
+without the obstructions had 35 such wires too close, such as the write
+strobe 32 nm from the ``pclk`` root on M6, which raised that root's
+capacitance by 28%.
+
+Every net is routed again whole, so a branch added far from its driver
+loads the whole net. A first choice of gates fed the response's OAI21 from
+``pin_new`` and ``pin_resp[1]``, whose SDFHx1 outputs then drove 14 fF, and an
+unrelated path through ``pin_new`` (``error_count[8]``) lost 147 ps of its
+setup slack. ``make metal-changed-paths`` times the paths through the used
+spares and rewired pins, and signs off the whole top against every limit.
 
 Sign-off's frozen check counts a via on both of its layers, so it can hold
 M8, M9, V7 to V9, the pad layer and V0, but M1 only together with V1, which

@@ -3,8 +3,10 @@
     "resp": {
       "clock": "clk",
       "gates": [
+        {"name": "resp_beat_upper_inverted", "function": "inverter",
+         "inputs": {"A": "_30399_/Y"}},
         {"name": "resp_upper_or_beat", "function": "oai21",
-         "inputs": {"A1": "u_axi_read.pin_new$_SDFF_PP0_/QN", "A2": "u_axi_read.pin_resp[1]$_DFF_P_/QN", "B": "_30330_/Y"},
+         "inputs": {"A1": "gate:resp_beat_upper_inverted", "B": "_30330_/Y"},
          "loads": ["_30453_/B2", "_30455_/A3"]},
         {"name": "resp_lower_kept", "function": "nand2",
          "inputs": {"A": "u_axi_read.error_resp[1]$_SDFFE_PP0P_/QN", "B": "_30399_/Y"}},
@@ -49,10 +51,14 @@
     "_24297_": {"master": "INV", "pins": {"A": "u_apb_regs.frame_start$_SDFF_PP0_/QN"}},
     "input41": {"master": "BUF", "pins": {"A": "PIN/apb_pwdata[6]"}},
     "rebuffer3808": {"master": "BUF", "pins": {"A": "_24209_/Y"}},
-    "_24209_": {"master": "AND4", "pins": {"A": "input45/Y", "B": "input11/Y", "D": "input12/Y"}},
+    "_24209_": {"master": "AND4", "pins": {"A": "input45/Y", "B": "input11/Y", "C": "_22316_/Y", "D": "input12/Y"}},
+    "_22316_": {"master": "INV", "pins": {"A": "u_apb_regs.ready_q$_SDFF_PP0_/QN"}},
+    "input45": {"master": "BUF", "pins": {"A": "PIN/apb_pwrite"}},
+    "input11": {"master": "BUF", "pins": {"A": "PIN/apb_penable"}},
+    "input12": {"master": "BUF", "pins": {"A": "PIN/apb_psel"}},
     "_29845_": {"master": "AND2", "pins": {"A": "_24212_/Y", "B": "_24233_/Y"}},
     "rebuffer629": {"master": "BUF", "pins": {"A": "u_preset_sync.stage2$_DFF_P_/QN"}},
-    "_29884_": {"master": "NAND2", "pins": {"Y": "u_apb_regs.prdata_q[6]$_DFF_P_/D"}},
+    "_29884_": {"master": "NAND2", "pins": {"A": "_29883_/Y", "B": "_29881_/Y", "Y": "u_apb_regs.prdata_q[6]$_DFF_P_/D"}},
     "_29829_": {"master": "INV", "pins": {"A": "u_apb_regs.u_revision.u_bit0.u_low/L"}}
   }
 }

@@ -69,3 +69,34 @@ metal-nets-check-fails: $(METAL)/final.odb scripts/metal_nets_check.py tests/cas
 	    { tail -3 $(METAL)/check_cases/one_more_net.log; echo "the metal nets check failed the bad case, but not for its own reason"; exit 1; }
 	@grep "^FAIL" $(METAL)/check_cases/one_more_net.log
 	@echo "the metal nets check rejects the bad case, as it must"
+
+# the changed nets keep the clock tree's double spacing; a copy with one more wire at the default
+# spacing beside a clock wire must fail
+ndr_spacing_check = python3 scripts/check_ndr_spacing.py --def $(1) --tech-lef $(TECH_LEF) --changes $(METAL)/changes.json
+
+.PHONY: metal-ndr-spacing metal-ndr-spacing-fails
+metal-ndr-spacing: $(METAL)/final.odb scripts/check_ndr_spacing.py
+	@$(call ndr_spacing_check,$(METAL)/final.def)
+
+metal-ndr-spacing-fails: $(METAL)/final.odb scripts/check_ndr_spacing.py tests/cases/make_ndr_case.py
+	@mkdir -p $(METAL)/check_cases
+	@python3 tests/cases/make_ndr_case.py $(METAL)/final.def $(METAL)/changes.json $(METAL)/check_cases/ndr_spacing.def
+	@if $(call ndr_spacing_check,$(METAL)/check_cases/ndr_spacing.def) > $(METAL)/check_cases/ndr_spacing.log 2>&1; then \
+	    echo "the spacing check passed a changed wire at default spacing beside a clock wire"; exit 1; fi
+	@grep -q "closer than its rule's 48 nm" $(METAL)/check_cases/ndr_spacing.log || \
+	    { tail -3 $(METAL)/check_cases/ndr_spacing.log; echo "the spacing check failed the bad case, but not for its own reason"; exit 1; }
+	@grep "^FAIL" $(METAL)/check_cases/ndr_spacing.log
+	@echo "the spacing check rejects the bad case, as it must"
+
+# the gates of the fix against the patched RTL's rules over all their input values; the released
+# gates of ERROR.RESP must miss
+.PHONY: metal-gate-table metal-gate-table-fails
+metal-gate-table: tests/metal_gate_table.py
+	@python3 tests/metal_gate_table.py
+
+metal-gate-table-fails: tests/metal_gate_table.py
+	@mkdir -p $(METAL)
+	@if python3 tests/metal_gate_table.py --released > $(METAL)/gate_table_released.log 2>&1; then \
+	    echo "the gate table passed the released gates"; exit 1; fi
+	@tail -1 $(METAL)/gate_table_released.log
+	@echo "the gate table rejects the released gates, as it must"

@@ -15,6 +15,10 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+def pins(entry):
+    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]))
+
+
 def net_entries(lines):
     entries = {}
     inside = False
@@ -58,11 +62,10 @@ def main():
         if name not in routed_entries:
             fail("net %s is not a routed net of %s" % (name, args.routed))
         start, end = base_entries[name]
-        old_head = " ".join(base[start:end]).split("+")[0].split()
+        old_pins = pins(" ".join(base[start:end]))
         routed_start, routed_end = routed_entries[name]
         new_lines = routed[routed_start:routed_end]
-        new_head = " ".join(new_lines).split("+")[0].split()
-        if sorted(old_head) != sorted(new_head):
+        if pins(" ".join(new_lines)) != old_pins:
             fail("net %s joins other pins in the two files" % name)
         replacements[start] = (end, new_lines)
 

@@ -25,11 +25,16 @@ proc move_pin {reference old new} {
     set net [$iterm getNet]
     set current [expr {$net eq "NULL" ? "" : [$net getName]}]
     if {$current ne $old} { error "$reference is on '$current', not on '$old' as planned" }
+    set untouched {}
     foreach name [list $old $new] {
-        if {$name ne ""} { [net_named $name] setDoNotTouch 0 }
+        if {$name eq ""} continue
+        set net [net_named $name]
+        lappend untouched $net [$net isDoNotTouch]
+        $net setDoNotTouch 0
     }
     $iterm disconnect
     $iterm connect [net_named $new]
+    foreach {net flag} $untouched { $net setDoNotTouch $flag }
 }
 
 # pins of spares and of released cells, with dont_touch lifted from a spare while it changes
