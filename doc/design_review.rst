@@ -14,7 +14,11 @@ their targets are those of commit c108b65, and ``make status-bench`` now
 runs the bench of G7 and G13 on the RTL.
 The spare cells and the revision field of release 1.3 were read from the
 requirements and the section of the specification on them, and added H1 to
-H13.
+H13. The metal fix of release 1.3.1 was read from the requirements, the
+changed rules of the interface, the section of the specification on the
+fix, its patches, its scripts and its first trial layout, with the cycle
+semantics, the crossing, the scan and clock hookup and the timing through
+the chosen spares in view, and added J1 to J12.
 Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
@@ -488,3 +492,98 @@ and the test or run that covers it. Bench runs are named by their
      - The section states both. The check also reads the revision field.
      - ``make spare-check spare-check-fails spare-check-revision-fails`` in
        ``make signoff``
+   * - J1
+     - Every changed net is routed again whole. The first trial fed the
+       response's OAI21 from ``pin_new`` and ``pin_resp[1]``, 55 um away,
+       whose SDFHx1 outputs then drove 14 fF at a slew of 265 ps, and the
+       unrelated ``error_count[8]`` lost 147 ps of setup slack (+36.0 ps).
+       The changed-path report did not time that path.
+     - moderate
+     - The OAI21 takes the complement of the beat's upper bit from a spare
+       inverter beside the registers, on a net whose wire already runs
+       there. The weak flip-flop outputs gain no load, and the top's clk
+       setup is +39.5 ps, as released, in the fix's own final report. The
+       specification says how whole-net rerouting loads a net.
+     - ``make metal-changed-paths``, sign-off ``slack`` of ``psc_top_metal``
+   * - J2
+     - In the scratch session the held clock nets lose their non-default
+       rule, so the changed nets were routed at default spacing beside
+       them: 35 wires too close in the first trial, among them the write
+       strobe 32 nm from the ``pclk`` root on M6, whose capacitance rose by
+       28%. No check saw it.
+     - moderate
+     - Each shape of a held net with a non-default rule gets an obstruction
+       as wide as the rule's extra spacing. A check measures the changed
+       nets' wires against the clock wires of the final DEF.
+     - ``make metal-ndr-spacing metal-ndr-spacing-fails``
+   * - J3
+     - The integration notes still gave release 1.3's scan chains and spare
+       count, and no run took the scan chain table or the shift simulation
+       on the changed top, whose ``pclk`` chain grows by one flip-flop and
+       one inversion.
+     - moderate
+     - The integration notes give release 1.3.1's chain and spares. The
+       scan chain table and the shift simulation of every chain run on the
+       changed top in ``make signoff``.
+     - ``make scan-shift`` on the changed top
+   * - J4
+     - The specification claimed a comparison over all input values and an
+       equivalence proof that nothing in the repository ran.
+     - moderate
+     - A gate table compares the gates with the patched RTL's rules, and
+       fails on the released gates. Sign-off's equivalence check runs on
+       ``psc_top_metal`` against the patched RTL's synthesis.
+     - ``make metal-gate-table metal-gate-table-fails``, sign-off ``equiv``
+   * - J5
+     - Nothing showed M1 unchanged, while sign-off's frozen check can hold
+       M1 only together with V1.
+     - moderate
+     - The GDS of both releases are compared layer by layer. M1, M8 and M9
+       are unchanged, and the V1 vias' M1 lies within the cells' M1.
+     - ``make mask-changes mask-changes-fails``
+   * - J6
+     - The promised report of the new scan links' hold and the leaf's skew
+       did not exist.
+     - moderate
+     - The changed-path report gives both, with release 1.3's figures.
+     - ``make metal-changed-paths metal-changed-paths-fails``
+   * - J7
+     - The register table said ``AXI_ERROR`` where the rules say its copy.
+     - minor
+     - The row names the copy.
+     - ``+test=metal`` (``error_seen_*``)
+   * - J8
+     - ``rst_n`` within one handshake of an error also loses it, and no
+       bound on the delay to ``ERROR_SEEN`` was given.
+     - minor
+     - The rules name both losses and bound the delay by one handshake.
+     - none: the loss needs an error and ``rst_n`` within about five
+       ``pclk`` cycles, which no test makes
+   * - J9
+     - The cycle in which a read samples ``ERROR_SEEN`` was not defined.
+     - minor
+     - A read takes the value of its setup phase.
+     - the bench's check of every ``STATUS`` read
+   * - J10
+     - "Reads 0 after ``presetn``" holds only until the first handshake while
+       the engine's ``AXI_ERROR`` is 1.
+     - minor
+     - The rule says so.
+     - ``+test=error_seen_presetn``
+   * - J11
+     - The response's rule said "a beat taken" where the beat's error is
+       taken, and the table row took in stray beats.
+     - minor
+     - Both are reworded.
+     - ``+test=metal`` (``resp_*``), the unit bench
+   * - J12
+     - Script details: the cluster distance is to its flip-flop, some
+       anchor pins were not checked, tie nets lost dont_touch, the splice
+       compared sorted words, synchronizers are found by name, and the
+       flip-flop's scan enable is a net of 33 loads routed again whole.
+     - minor
+     - The specification gives the flip-flop distance, the anchors cover
+       the pins of the gates that the fix reads, dont_touch is restored and
+       the splice compares pin pairs. The rule for synchronizers and the
+       choice of scan enable stay, and are stated.
+     - the change list's anchor check, ``make spare-check-metal``
