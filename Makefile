@@ -228,6 +228,10 @@ part-ci: place check-floorplan check-floorplan-fails part-equivalence
 
 -include flow/psc_top.mk
 
+# release 1.3.1's change of metal on release 1.3's routed top
+include flow/metal.mk
+include flow/metal_stage.mk
+
 # continuous integration, every step with its own log under build/ci
 ci:
 	bash scripts/ci.sh
@@ -235,6 +239,7 @@ ci:
 
 # the project's own checks beside the sign-off command
 include tests/checks.mk
+include tests/metal_bench.mk
 include tests/formal.mk
 
 # targets that the sign-off command does not measure, and the whole sign-off with hand-off views
@@ -247,6 +252,5 @@ include flow/pins.mk
 include flow/accounting.mk
 include flow/hold.mk
 include flow/spares.mk
-include flow/metal_stage.mk
 include flow/masks.mk
 include flow/metal_reports.mk

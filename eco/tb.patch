@@ -820,3 +820,17 @@ index 54447f0..66eae6d 100644
          end
        end
      endfunction
+diff --git a/tb/psc_tb.sv b/tb/psc_tb.sv
+index 41d912d..b88a411 100644
+--- a/tb/psc_tb.sv
++++ b/tb/psc_tb.sv
+@@ -303,7 +303,8 @@ module psc_tb;
+     void'($value$plusargs("test=%s", test_name));
+     seed = 32'h0051_C0DE;
+     void'($value$plusargs("seed=%d", seed));
+-    watchdog_us = 200;
++    // the metal run holds every test of release 1.3.1 and takes up to 150 us
++    watchdog_us = test_name == "metal" ? 600 : 200;
+     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+ 
+     bench_if.rst_n = 1'b0;

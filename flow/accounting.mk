@@ -10,10 +10,15 @@ accounting_part_env = THREADS=$(THREADS) ACCOUNT_LEVEL=psc_part ACCOUNT_UNITS='$
 accounting_top_env = THREADS=$(THREADS) ACCOUNT_LEVEL=psc_top ACCOUNT_UNITS='$(call unit_instances,rtl/psc_top.sv)'
 accounting_part_synth = ACCOUNT_NETLIST=$(PART)/synth/synth.v ACCOUNT_TOTAL_REPORT=$(PART)/synth/synth_vt.rpt \
     ACCOUNT_LEFS='$(PART_LEFS)' ACCOUNT_LIBS='$(PART_LIBS)'
-accounting_top_synth = ACCOUNT_NETLIST=$(TOP)/synth/synth.v ACCOUNT_TOTAL_REPORT=$(TOP)/synth/synth_vt.rpt \
+accounting_top_synth = ACCOUNT_NETLIST=$(SIGNED_TOP)/synth/synth.v ACCOUNT_TOTAL_REPORT=$(SIGNED_TOP)/synth/synth_vt.rpt \
     ACCOUNT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(PART_VIEW_LEF)' \
     ACCOUNT_LIBS='$(TOP_LIBS)'
 accounting_placed = ACCOUNT_ODB=$(1)/$(ACCOUNTING_PLACED_STAGE).odb ACCOUNT_TOTAL_REPORT=$(1)/reports/$(ACCOUNTING_PLACED_STAGE).vt.rpt
+
+# A change of metal adds, removes and moves no cell, so the changed top's final layout is held to
+# the cell total of release 1.3's placement.
+accounting_top_placed = $(if $(filter $(TOP),$(SIGNED_TOP)),$(call accounting_placed,$(TOP)),\
+    ACCOUNT_ODB=$(SIGNED_TOP)/final.odb ACCOUNT_TOTAL_REPORT=$(TOP)/reports/$(ACCOUNTING_PLACED_STAGE).vt.rpt)
 
 # The layouts are read as they stand and never rebuilt from here, so a missing stage stops the run.
 .PHONY: cell-accounting
@@ -24,7 +29,7 @@ cell-accounting: scripts/cell_accounting.tcl
 	    ACCOUNT_TABLE=$(ACCOUNTING)/psc_part_placed.txt $(LAYOUT_RUN) scripts/cell_accounting.tcl)
 	$(call logged,$(ACCOUNTING)/logs/psc_top_synth.log,$(accounting_top_env) $(accounting_top_synth) \
 	    ACCOUNT_TABLE=$(ACCOUNTING)/psc_top_synth.txt $(LAYOUT_RUN) scripts/cell_accounting.tcl)
-	$(call logged,$(ACCOUNTING)/logs/psc_top_placed.log,$(accounting_top_env) $(call accounting_placed,$(TOP)) \
+	$(call logged,$(ACCOUNTING)/logs/psc_top_placed.log,$(accounting_top_env) $(accounting_top_placed) \
 	    ACCOUNT_TABLE=$(ACCOUNTING)/psc_top_placed.txt $(LAYOUT_RUN) scripts/cell_accounting.tcl)
 	@for table in psc_part_synth psc_part_placed psc_top_synth psc_top_placed; do echo; cat $(ACCOUNTING)/$$table.txt; done
 
@@ -55,5 +60,5 @@ hold_count = THREADS=$(THREADS) HOLD_LEVEL=$(1) HOLD_ODB=$(2)/$(HOLD_STAGE).odb 
 .PHONY: hold-cells
 hold-cells: scripts/hold_cell_count.tcl
 	$(call logged,$(ACCOUNTING)/logs/psc_part_hold.log,$(call hold_count,psc_part,$(PART)) $(LAYOUT_RUN) scripts/hold_cell_count.tcl)
-	$(call logged,$(ACCOUNTING)/logs/psc_top_hold.log,$(call hold_count,psc_top,$(TOP)) $(LAYOUT_RUN) scripts/hold_cell_count.tcl)
+	$(call logged,$(ACCOUNTING)/logs/psc_top_hold.log,$(call hold_count,psc_top,$(SIGNED_TOP)) $(LAYOUT_RUN) scripts/hold_cell_count.tcl)
 	@for level in psc_part psc_top; do echo; cat $(ACCOUNTING)/$${level}_hold_$(HOLD_STAGE).txt; done

@@ -1,7 +1,7 @@
 # endpoints that each timing exception of the top reaches in each mode, on the routed top
 EXCEPTIONS := $(BUILD)/exceptions
-EXCEPTION_ODB ?= $(TOP)/final.odb
-EXCEPTION_SPEF ?= $(TOP)/final.spef
+EXCEPTION_ODB ?= $(SIGNED_TOP)/final.odb
+EXCEPTION_SPEF ?= $(SIGNED_TOP)/final.spef
 
 exception_env = $(top_layout_settings) THREADS=$(THREADS) EXCEPTION_ODB=$(EXCEPTION_ODB) EXCEPTION_SPEF=$(EXCEPTION_SPEF)
 

@@ -2,7 +2,7 @@
 # instance, the top's parasitics and each instance's own, one mode and one corner a session
 FLAT := $(BUILD)/flat
 FLAT_PART_DIR ?= $(PART)
-FLAT_TOP_DIR ?= $(TOP)
+FLAT_TOP_DIR ?= $(SIGNED_TOP)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
@@ -60,7 +60,7 @@ scan_enable_env = THREADS=$(THREADS) SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_OUT=$(2
     SCAN_ENABLE_LIBS='$(call corner_libs,$(call corner_tag,$(1))) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)'
 
 .PHONY: scan-enable-views scan-enable-views-fails
-scan-enable-views: part-views top-routed
+scan-enable-views: part-views $(signed_top_routed)
 	$(call logged,$(SCAN_ENABLE)/slow.log,$(call scan_enable_env,slow,$(SCAN_ENABLE)/slow.txt,$(PART_VIEWS)/psc_part_slow.lib) \
 	    $(LAYOUT_RUN) scripts/scan_enable_views.tcl)
 	$(call logged,$(SCAN_ENABLE)/fast.log,$(call scan_enable_env,fast,$(SCAN_ENABLE)/fast.txt,$(PART_VIEWS)/psc_part_fast.lib) \
@@ -68,7 +68,7 @@ scan-enable-views: part-views top-routed
 	@cat $(SCAN_ENABLE)/slow.txt $(SCAN_ENABLE)/fast.txt
 
 # a view without the scan_en arcs, as released in 1.0, must fail the check
-scan-enable-views-fails: part-views top-routed tests/cases/make_view_without_scan_en.py
+scan-enable-views-fails: part-views $(signed_top_routed) tests/cases/make_view_without_scan_en.py
 	@mkdir -p $(SCAN_ENABLE)/fails
 	@python3 tests/cases/make_view_without_scan_en.py $(PART_VIEWS)/psc_part_slow.lib $(SCAN_ENABLE)/fails/psc_part_slow.lib
 	@if $(call scan_enable_env,slow,$(SCAN_ENABLE)/fails/slow.txt,$(SCAN_ENABLE)/fails/psc_part_slow.lib) \

@@ -1,7 +1,7 @@
 # hold cells of the final layouts by endpoint and clock-tree relation, and the kit's delay cells
 HOLD_CENSUS := $(BUILD)/hold_census
 HOLD_PART_DIR ?= $(PART)
-HOLD_TOP_DIR ?= $(TOP)
+HOLD_TOP_DIR ?= $(SIGNED_TOP)
 
 hold_part_env = $(part_layout_settings) BUILD_DIR=$(HOLD_CENSUS) THREADS=$(THREADS) HOLD_LEVEL=psc_part \
     HOLD_SETUP=flow/common/setup.tcl
@@ -11,6 +11,10 @@ hold_top_env = $(top_layout_settings) BUILD_DIR=$(HOLD_CENSUS) THREADS=$(THREADS
 # $(call hold_inputs,LAYOUT FOLDER)
 hold_inputs = HOLD_ODB=$(1)/final.odb HOLD_SPEF=$(1)/final.spef HOLD_PLACED_DEF=$(1)/3_2_stitch.def \
     HOLD_STAGES='$(foreach stage,4_1_cts 5_1_grt 5_3_eco,$(stage) $(1)/$(stage).def)'
+
+# The changed top takes release 1.3's placement and stages, since a change of metal adds no cell.
+hold_top_inputs = HOLD_ODB=$(HOLD_TOP_DIR)/final.odb HOLD_SPEF=$(HOLD_TOP_DIR)/final.spef HOLD_PLACED_DEF=$(TOP)/3_2_stitch.def \
+    HOLD_STAGES='$(foreach stage,4_1_cts 5_1_grt 5_3_eco,$(stage) $(TOP)/$(stage).def)'
 
 # Delay cells are compared at 20 ps of input slew and 1.44 fF of load, about a hold cell driving
 # the next one of its chain.
@@ -31,7 +35,7 @@ endef
 .PHONY: hold-census hold-census-fails
 hold-census: scripts/hold_census.tcl scripts/delay_cells.tcl
 	$(call hold_census_run,psc_part,$(hold_part_env) $(call hold_inputs,$(HOLD_PART_DIR)))
-	$(call hold_census_run,psc_top,$(hold_top_env) $(call hold_inputs,$(HOLD_TOP_DIR)))
+	$(call hold_census_run,psc_top,$(hold_top_env) $(hold_top_inputs))
 	$(call logged,$(HOLD_CENSUS)/logs/delay_cells.log,$(delay_env) DELAY_TABLE=$(HOLD_CENSUS)/delay_cells.txt tclsh scripts/delay_cells.tcl)
 	@for table in psc_part psc_top delay_cells; do echo; cat $(HOLD_CENSUS)/$$table.txt; done
 
@@ -73,7 +77,7 @@ hold-census-fails: scripts/hold_census.tcl tests/cases/hold_census_bad.tcl scrip
 # top's power figure is that of the assembled design.
 POWER_HOLD_LIMITS := psc_part:27.0:2500 psc_top:135:2190
 power_hold_arguments = $(foreach entry,$(POWER_HOLD_LIMITS),$(word 1,$(subst :, ,$(entry))) \
-    $(1)/$(word 1,$(subst :, ,$(entry)))/report.json $(HOLD_CENSUS)/$(word 1,$(subst :, ,$(entry))).txt \
+    $(1)/$(call signoff_name,$(word 1,$(subst :, ,$(entry))))/report.json $(HOLD_CENSUS)/$(word 1,$(subst :, ,$(entry))).txt \
     $(word 2,$(subst :, ,$(entry))) $(word 3,$(subst :, ,$(entry))))
 
 .PHONY: power-hold power-hold-fails

@@ -100,3 +100,10 @@ metal-gate-table-fails: tests/metal_gate_table.py
 	    echo "the gate table passed the released gates"; exit 1; fi
 	@tail -1 $(METAL)/gate_table_released.log
 	@echo "the gate table rejects the released gates, as it must"
+
+# the stitching record of the changed top, whose pclk chain now runs through the spare flip-flop
+$(METAL)/reports/scan_chains_cts.txt: $(TOP)/final.odb $(METAL)/changes.json scripts/metal_scan_record.py
+	@mkdir -p $(@D)
+	@python3 scripts/metal_scan_record.py $(TOP)/reports/scan_chains_cts.txt $(METAL)/changes.json $@
+
+metal-layout: $(METAL)/reports/scan_chains_cts.txt

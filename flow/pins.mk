@@ -2,7 +2,7 @@
 # layouts; the committed tables in doc/ must match the built ones
 PINS_DIR := $(BUILD)/pins
 PINS_PART_LAYOUT ?= $(PART)/final.odb
-PINS_TOP_LAYOUT ?= $(TOP)/final.odb
+PINS_TOP_LAYOUT ?= $(SIGNED_TOP)/final.odb
 PIN_TABLES := psc_part_pins.csv psc_top_pins.csv
 PIN_TABLE_RUN = $(LAYOUT_RUN) scripts/pin_table.tcl
 pin_table_env = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(PART_MACROS) $(TOP_MACROS)' PART_LEF=$(PART_VIEW_LEF) THREADS=$(THREADS)

@@ -1,8 +1,8 @@
 # the top's own views for chip integration, one corner a session
-TOP_VIEWS := $(TOP)/views
-top_view_settings = $(top_layout_settings) VIEWS_DIR=$(TOP_VIEWS) SDC_VIEW=constraints/psc_top/func_views.sdc
+TOP_VIEWS := $(SIGNED_TOP)/views
+top_view_settings = $(signed_layout_settings) VIEWS_DIR=$(TOP_VIEWS) SDC_VIEW=constraints/psc_top/func_views.sdc
 
-$(TOP_VIEWS)/psc_top_%.lib: $(TOP)/final.odb flow/psc_top/views.tcl $(TOP_SDC) $(PART_VIEWS)/psc_part_%.lib
+$(TOP_VIEWS)/psc_top_%.lib: $(SIGNED_TOP)/final.odb flow/psc_top/views.tcl $(TOP_SDC) $(PART_VIEWS)/psc_part_%.lib
 	$(call logged,$(TOP_VIEWS)/logs/views_$*.log,$(top_view_settings) PART_LIB=$(PART_VIEWS)/psc_part_$*.lib THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT_RUN) flow/psc_top/views.tcl)
 
 $(TOP_VIEWS)/psc_top.lef: $(TOP_VIEWS)/psc_top_slow.lib
@@ -20,7 +20,7 @@ CLOCK_INSERTION := $(HANDOFF_WORK)/clock_insertion
 # $(call clock_insertion_run,CORNER)
 define clock_insertion_run
 .PHONY: clock-insertion-$(1)
-clock-insertion-$(1): part-final part-views top-routed
+clock-insertion-$(1): part-final part-views $$(signed_top_routed)
 	$$(call logged,$(CLOCK_INSERTION)/$(1).log,THREADS=$$(THREADS) CLOCK_CORNER=$(1) CLOCK_OUT=$(CLOCK_INSERTION)/$(1).txt \
 	    CLOCK_PART_DIR=$$(FLAT_PART_DIR) CLOCK_TOP_DIR=$$(FLAT_TOP_DIR) CLOCK_SDC=constraints/psc_top/func.sdc \
 	    CLOCK_PART_VIEW=$$(PART_VIEWS)/psc_part_$(1).lib \
@@ -38,12 +38,13 @@ clock-insertion: $(foreach corner,$(PART_CORNERS),clock-insertion-$(corner))
 SCAN_TABLES := $(HANDOFF_WORK)/scan_chains
 
 .PHONY: scan-chain-tables
-scan-chain-tables: part-final top-routed
+scan-chain-tables: part-final $(signed_top_routed)
 	@rm -f $(SCAN_TABLES)/*.txt
 	$(call logged,$(SCAN_TABLES)/psc_part.log,STAGE_ODB=$(PART)/final.odb SCAN_REPORT=$(PART)/reports/scan_chains_cts.txt \
 	    TABLE_OUT=$(SCAN_TABLES)/psc_part_chains.txt PORT_TABLE_OUT=$(SCAN_TABLES)/psc_part_scan_chains.txt \
 	    $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
-	$(call logged,$(SCAN_TABLES)/psc_top.log,STAGE_ODB=$(TOP)/final.odb SCAN_REPORT=$(TOP)/reports/scan_chains_cts.txt \
+	$(call logged,$(SCAN_TABLES)/psc_top.log,STAGE_ODB=$(SIGNED_TOP)/final.odb SCAN_REPORT=$(SIGNED_TOP)/reports/scan_chains_cts.txt \
+	    SPARES_USED='$(if $(signed_masks),$(shell $(call metal_spare_flops,$(METAL)/changes.json) 2>/dev/null))' \
 	    PART_TABLE=$(SCAN_TABLES)/psc_part_chains.txt TABLE_OUT=$(SCAN_TABLES)/psc_top_chains.txt \
 	    PORT_TABLE_OUT=$(SCAN_TABLES)/psc_top_scan_chains.txt $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
@@ -54,8 +55,8 @@ extract_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS='$(1)
 $(HANDOFF_SPEF)/psc_part.spef: $(PART)/final.odb flow/common/extract.tcl
 	$(call logged,$(HANDOFF_SPEF)/psc_part.log,$(call extract_env,$(PART_LEFS),$(PART)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
 
-$(HANDOFF_SPEF)/psc_top.spef: $(TOP)/final.odb $(PART_VIEW_LEF) flow/common/extract.tcl
-	$(call logged,$(HANDOFF_SPEF)/psc_top.log,$(call extract_env,$(TOP_LEFS),$(TOP)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
+$(HANDOFF_SPEF)/psc_top.spef: $(SIGNED_TOP)/final.odb $(PART_VIEW_LEF) flow/common/extract.tcl
+	$(call logged,$(HANDOFF_SPEF)/psc_top.log,$(call extract_env,$(TOP_LEFS),$(SIGNED_TOP)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
 
 # Constraints for chip integration, which can't source the repository's files or the sign-off's
 # procedures: each mode's SDC as the timer resolves it on the final layout at SS and FF, in one
@@ -63,9 +64,11 @@ $(HANDOFF_SPEF)/psc_top.spef: $(TOP)/final.odb $(PART_VIEW_LEF) flow/common/extr
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_WORK)/constraints
 
-# The reference pins come from the SDC that the level's sign-off ran in the mode at SS and FF.
+# The reference pins come from the SDC that the level's sign-off ran in the mode at SS and FF. The
+# top's sign-off is that of the signed top's configuration.
 # $(call signoff_sdc,LEVEL,MODE,CORNER)
-signoff_sdc = $(BUILD)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
+signoff_name = $(if $(filter psc_top,$(1)),$(signed_top_name),$(1))
+signoff_sdc = $(BUILD)/signoff/$(call signoff_name,$(1))/timing/$(2)/$(3)/effective.sdc
 
 # $(call handoff_sdc_env,MODE,SDC,OUT,SPEF,LEVEL)
 handoff_sdc_env = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_PARASITICS=$(4) \
@@ -76,9 +79,9 @@ $(HANDOFF_SDC)/psc_part_%.sdc: $(PART)/final.odb $(HANDOFF_SPEF)/psc_part.spef s
 	$(call logged,$(HANDOFF_SDC)/psc_part_$*.log,$(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
 	    $(call handoff_sdc_env,$*,constraints/psc_part_$*.sdc,$@,$(HANDOFF_SPEF)/psc_part.spef,psc_part) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
 
-$(HANDOFF_SDC)/psc_top_%.sdc: $(TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST) \
+$(HANDOFF_SDC)/psc_top_%.sdc: $(SIGNED_TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST) \
     $(call signoff_sdc,psc_top,%,SS) $(call signoff_sdc,psc_top,%,FF)
-	$(call logged,$(HANDOFF_SDC)/psc_top_$*.log,$(top_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
+	$(call logged,$(HANDOFF_SDC)/psc_top_$*.log,$(signed_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
 	    $(call handoff_sdc_env,$*,constraints/psc_top/$*.sdc,$@,$(HANDOFF_SPEF)/psc_top.spef,psc_top) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
 
 .PHONY: handoff-constraints
@@ -95,7 +98,7 @@ handoff_check_libs = $(call corner_libs,$(call corner_tag,$(2))) \
 # $(call handoff_sdc_check,LEVEL,MODE,CORNER,NETLIST,SPEF,SDC,RESULT)
 handoff_sdc_check = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(call corner_tag,$(3)) \
     CHECK_LIBS='$(call handoff_check_libs,$(1),$(3))' CHECK_NETLIST=$(4) CHECK_SPEF=$(5) CHECK_SDC=$(6) \
-    CHECK_REPORT=$(BUILD)/signoff/$(1)/report.json CHECK_OUT=$(7) $(TIMER_RUN) scripts/check_handoff_constraints.tcl
+    CHECK_REPORT=$(BUILD)/signoff/$(call signoff_name,$(1))/report.json CHECK_OUT=$(7) $(TIMER_RUN) scripts/check_handoff_constraints.tcl
 
 # $(call handoff_sdc_run,LEVEL,MODE,CORNER), a step of the recipe's shell
 handoff_sdc_run = $(call handoff_sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).spef,$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(HANDOFF_CHECKS)/$(1)_$(2)_$(3).txt) \
@@ -103,8 +106,8 @@ handoff_sdc_run = $(call handoff_sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v
     cat $(HANDOFF_CHECKS)/$(1)_$(2)_$(3).txt >> $(HANDOFF_CHECKS)/table.txt 2>/dev/null;
 
 # Hand-off views of both levels with what chip integration needs beside them: pin assignment, scan
-# chains, supply feed points, clock insertion delays, budgets and flat timing reports. Every file
-# named here must be in the set and not empty.
+# chains, supply feed points, clock insertion delays, budgets and flat timing reports, and the
+# masks that a change of metal changes. Every file named here must be in the set and not empty.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 HANDOFF_FLAT_REPORTS := summary.txt paths.rpt crossbar.rpt $(foreach part,0 1 2 3,edge_u_part$(part).rpt) \
@@ -114,7 +117,7 @@ HANDOFF_FILES := doc/integration.rst doc/plan.rst constraints_check.txt \
         $(foreach mode,$(HANDOFF_MODES),psc_part_$(mode).sdc) psc_part_pins.csv psc_part_scan_chains.txt psc_part_spares.txt psc_part_power.toml) \
     $(addprefix psc_top/,psc_top.gds psc_top.v psc_top.spef psc_top.lef $(foreach corner,$(PART_CORNERS),psc_top_$(corner).lib) \
         $(foreach mode,$(HANDOFF_MODES),psc_top_$(mode).sdc) psc_top_pins.csv psc_top_scan_chains.txt psc_top_spares.txt psc_top_power.toml \
-        clock_insertion.txt) \
+        clock_insertion.txt $(if $(signed_masks),psc_top_masks.txt)) \
     $(foreach run,$(HANDOFF_FLAT_RUNS),$(addprefix flat_timing/$(run)/,$(HANDOFF_FLAT_REPORTS)))
 
 # $(call handoff_check,FOLDER) fails on a named file that is missing or empty, and on any empty file
@@ -130,8 +133,8 @@ handoff_check = missing=0; \
 # sign-off holds equal to the one built from the grid, and the top's [power] table in its
 # sign-off configuration.
 .PHONY: handoff handoff-fails
-handoff: part-final part-views top-routed top-views pin-table flat-timing clock-insertion scan-chain-tables handoff-constraints \
-    spare-check $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef
+handoff: part-final part-views $(signed_top_routed) top-views pin-table flat-timing clock-insertion scan-chain-tables handoff-constraints \
+    spare-check $(if $(signed_masks),spare-check-metal) $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef $(signed_masks)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/doc $(HANDOFF)/psc_part $(HANDOFF)/psc_top $(HANDOFF)/flat_timing
 	@cp $(PART)/final.gds $(HANDOFF)/psc_part/psc_part.gds
@@ -143,19 +146,20 @@ handoff: part-final part-views top-routed top-views pin-table flat-timing clock-
 	@cp $(SCAN_TABLES)/psc_part_scan_chains.txt $(HANDOFF)/psc_part/
 	@cp $(SPARE_DIR)/psc_part.txt $(HANDOFF)/psc_part/psc_part_spares.txt
 	@cp signoff/psc_part_power.toml $(HANDOFF)/psc_part/psc_part_power.toml
-	@cp $(TOP)/final.gds $(HANDOFF)/psc_top/psc_top.gds
-	@cp $(TOP)/final.v $(HANDOFF)/psc_top/psc_top.v
+	@cp $(SIGNED_TOP)/final.gds $(HANDOFF)/psc_top/psc_top.gds
+	@cp $(SIGNED_TOP)/final.v $(HANDOFF)/psc_top/psc_top.v
 	@cp $(HANDOFF_SPEF)/psc_top.spef $(HANDOFF)/psc_top/psc_top.spef
 	@cp $(TOP_VIEWS)/psc_top.lef $(TOP_VIEWS)/psc_top_*.lib $(HANDOFF)/psc_top/
 	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_top_$(mode).sdc) $(HANDOFF)/psc_top/
 	@cp $(PINS_DIR)/psc_top_pins.csv $(HANDOFF)/psc_top/
 	@cp $(SCAN_TABLES)/psc_top_scan_chains.txt $(HANDOFF)/psc_top/
-	@cp $(SPARE_DIR)/psc_top.txt $(HANDOFF)/psc_top/psc_top_spares.txt
-	@{ echo "# the [power] table of signoff/psc_top.toml, the feed points of the top's sign-off"; \
-	    sed -n '/^\[power\]/,/^$$/p' signoff/psc_top.toml; } > $(HANDOFF)/psc_top/psc_top_power.toml
+	@cp $(SPARE_DIR)/$(signed_top_name).txt $(HANDOFF)/psc_top/psc_top_spares.txt
+	@{ echo "# the [power] table of signoff/psc_top_common.toml, the feed points of the top's sign-off"; \
+	    sed -n '/^\[power\]/,/^$$/p' signoff/psc_top_common.toml; } > $(HANDOFF)/psc_top/psc_top_power.toml
 	@grep -q "^sources.VDD" $(HANDOFF)/psc_top/psc_top_power.toml && grep -q "^sources.VSS" $(HANDOFF)/psc_top/psc_top_power.toml || \
-	    { echo "hand-off: no VDD and VSS feed points found in signoff/psc_top.toml"; exit 1; }
+	    { echo "hand-off: no VDD and VSS feed points found in signoff/psc_top_common.toml"; exit 1; }
 	@cp $(CLOCK_INSERTION)/clock_insertion.txt $(HANDOFF)/psc_top/
+	@$(if $(signed_masks),cp $(signed_masks) $(HANDOFF)/psc_top/psc_top_masks.txt,:)
 	@for run in $(HANDOFF_FLAT_RUNS); do \
 	    mkdir -p $(HANDOFF)/flat_timing/$$run && cp $(FLAT)/$$run/summary.txt $(FLAT)/$$run/*.rpt $(HANDOFF)/flat_timing/$$run/ || exit 1; \
 	done

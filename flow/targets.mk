@@ -3,7 +3,7 @@
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_PART_ODB ?= $(PART)/final.odb
 TARGETS_PART_PLACED_ODB ?= $(PART)/3_3_detail.odb
-TARGETS_TOP_ODB ?= $(TOP)/final.odb
+TARGETS_TOP_ODB ?= $(SIGNED_TOP)/final.odb
 TARGETS_BAD_PART := tests/cases/targets_part_slvt.def
 TARGETS_BAD_TOP := tests/cases/targets_top_channel.def
 TARGETS_BAD_FAILS := channel_width slvt_share_psc_part slvt_share_assembled

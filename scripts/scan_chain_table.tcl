@@ -72,8 +72,10 @@ proc next_stage {net} {
     return ""
 }
 
-# spare flops are known by their names and belong to no chain
+# spare flops are known by their names and belong to no chain, except those that a metal fix
+# joined to a chain, which SPARES_USED names
 set spare_name {^spare_c[0-9][0-9]_}
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
 
 set rows {}
 set port_rows {}
@@ -91,7 +93,9 @@ dict for {chain record} [lsort -stride 2 -integer -index 0 $recorded] {
         switch [lindex $stage 0] {
             flop {
                 set inst [lindex $stage 1]
-                if {[regexp $spare_name [$inst getName]]} { error "spare flop [$inst getName] is in chain $chain" }
+                if {[regexp $spare_name [$inst getName]] && [$inst getName] ni $spares_used} {
+                    error "spare flop [$inst getName] is in chain $chain"
+                }
                 lappend flops [$inst getName]
                 incr length
                 incr inversions
@@ -152,7 +156,7 @@ set total 0
 set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[regexp $spare_name [$inst getName]]} {
+    if {[regexp $spare_name [$inst getName]] && [$inst getName] ni $spares_used} {
         incr spares
     } else {
         incr total
@@ -161,7 +165,7 @@ foreach inst [$block getInsts] {
 set chained 0
 dict for {chain record} $recorded { incr chained [dict get $record length] }
 if {$total != $chained} { error "$total scan flops, $chained in chains" }
-puts "scan flops: $total, all in chains, and $spares spare flops in none"
+puts "scan flops: $total, all in chains, [llength $spares_used] of them spares that a fix uses, and $spares spare flops in none"
 
 set table [open $::env(TABLE_OUT) w]
 foreach chain [lsort -integer [dict keys $rows]] { puts $table [dict get $rows $chain] }

@@ -4,13 +4,14 @@ CHECK_SECONDS := 600
 .PHONY: checks four-state four-state-fails scan-shift-part scan-shift-top scan-shift-fails
 checks: four-state four-state-fails scan-shift-part scan-shift-top scan-shift-fails
 
-# four-state simulation of the RTL through both resets and the start of a frame
+# four-state simulation of the RTL that the signed top was built from, through both resets and the
+# start of a frame
 FOUR_STATE_RTL := rtl/psc_pkg.sv $(filter-out rtl/psc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FOUR_STATE_BENCH := $(sort $(wildcard tb/models/*.sv)) tests/models/tie_cells.sv tests/four_state_tb.sv
 FOUR_STATE_BAD := $(CHECKS)/four_state_fails
 FOUR_STATE_PATCH := tests/cases/four_state_rready_no_reset.patch
 # ID register value
-FOUR_STATE_ID := 50534302
+FOUR_STATE_ID = $(SIGNED_ID)
 
 # $(call four_state_run,FOLDER,FILES)
 define four_state_run
@@ -21,8 +22,8 @@ define four_state_run
     > $(1)/simulation.log 2>&1 || status=$$?; echo $$status > $(1)/status
 endef
 
-four-state:
-	$(call four_state_run,$(CHECKS)/four_state,$(FOUR_STATE_RTL) $(FOUR_STATE_BENCH))
+four-state: $(signed_sources)
+	$(call four_state_run,$(CHECKS)/four_state,$(addprefix $(SIGNED_SRC)/,$(FOUR_STATE_RTL)) $(FOUR_STATE_BENCH))
 	@grep -E "^(resets released|frame started|checked|bursts|four-state check)" $(CHECKS)/four_state/simulation.log || true
 	@if [ "$$(cat $(CHECKS)/four_state/status)" = 0 ] && grep -qx "FOUR-STATE PASS" $(CHECKS)/four_state/simulation.log; then \
 	    echo "four-state check passed"; \
@@ -32,10 +33,10 @@ four-state:
 	fi
 
 # the same bench on a copy of the RTL whose m_axi_rready register has lost its reset
-four-state-fails: $(FOUR_STATE_PATCH)
+four-state-fails: $(FOUR_STATE_PATCH) $(signed_sources)
 	@rm -rf $(FOUR_STATE_BAD)
 	@mkdir -p $(FOUR_STATE_BAD)
-	@cp -r rtl $(FOUR_STATE_BAD)/rtl
+	@cp -r $(SIGNED_SRC)/rtl $(FOUR_STATE_BAD)/rtl
 	@patch --quiet --no-backup-if-mismatch -d $(FOUR_STATE_BAD) -p1 < $(FOUR_STATE_PATCH)
 	$(call four_state_run,$(FOUR_STATE_BAD),$(addprefix $(FOUR_STATE_BAD)/,$(FOUR_STATE_RTL)) $(FOUR_STATE_BENCH))
 	@if [ "$$(cat $(FOUR_STATE_BAD)/status)" = 0 ]; then \
@@ -59,8 +60,9 @@ $(CHECKS)/cells/asap7_%.v: $(KIT_CELL_MODELS)
 
 # netlists and chain tables of one layout stage, scan stitching or later
 SCAN_STAGE ?= 3_2_stitch
+SCAN_TOP_DIR := $(if $(filter final,$(SCAN_STAGE)),$(SIGNED_TOP),$(TOP))
 SCAN_PART := $(CHECKS)/scan_$(SCAN_STAGE)/part
-SCAN_TOP := $(CHECKS)/scan_$(SCAN_STAGE)/top
+SCAN_TOP := $(CHECKS)/scan_$(SCAN_STAGE)/$(if $(filter $(TOP),$(SCAN_TOP_DIR)),top,$(notdir $(SCAN_TOP_DIR)))
 SCAN_BAD := $(CHECKS)/scan_$(SCAN_STAGE)/fails
 
 # the stitching record that a stage carries: that of the first stitch up to detailed placement,
@@ -70,14 +72,16 @@ scan_record = $(1)/reports/$(if $(filter 2_% 3_%,$(SCAN_STAGE)),scan_chains.txt,
 $(SCAN_PART)/netlist.v: $(PART)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_PART)/netlist.log,$(part_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
-$(SCAN_TOP)/netlist.v: $(TOP)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
+$(SCAN_TOP)/netlist.v: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb flow/common/write_netlist.tcl
 	$(call logged,$(SCAN_TOP)/netlist.log,$(top_layout_settings) THREADS=$(THREADS) STAGE_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS= $(LAYOUT_RUN) flow/common/write_netlist.tcl)
 
 $(SCAN_PART)/chains.txt: $(PART)/$(SCAN_STAGE).odb scripts/scan_chain_table.tcl
 	$(call logged,$(SCAN_PART)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(PART)) TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
-$(SCAN_TOP)/chains.txt: $(TOP)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
-	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(TOP)) PART_TABLE=$(SCAN_PART)/chains.txt TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
+$(SCAN_TOP)/chains.txt: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_PART)/chains.txt scripts/scan_chain_table.tcl
+	$(call logged,$(SCAN_TOP)/chains.log,STAGE_ODB=$< SCAN_REPORT=$(call scan_record,$(SCAN_TOP_DIR)) PART_TABLE=$(SCAN_PART)/chains.txt \
+	    SPARES_USED='$(if $(filter $(METAL),$(SCAN_TOP_DIR)),$(shell $(call metal_spare_flops,$(METAL)/changes.json) 2>/dev/null))' \
+	    TABLE_OUT=$@ $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
 # the partition's netlist with one scan input of chain 2 left open
 $(SCAN_BAD)/netlist.v: $(PART)/$(SCAN_STAGE).odb scripts/cut_scan_connection.tcl

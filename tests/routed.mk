@@ -5,7 +5,7 @@ $(if $(SCAN_CELLS),,$(error tests/routed.mk needs tests/checks.mk to be included
 # read latency of every bank, by the bench on the routed netlists of both levels, beside its RTL run
 ROUTED ?= $(BUILD)/routed_bench
 ROUTED_PART_ODB ?= $(PART)/final.odb
-ROUTED_TOP_ODB ?= $(TOP)/final.odb
+ROUTED_TOP_ODB ?= $(SIGNED_TOP)/final.odb
 ROUTED_TESTS ?= workload peak
 ROUTED_NETLISTS := $(ROUTED)/netlists
 ROUTED_BAD := $(ROUTED)/fails
@@ -32,10 +32,10 @@ $(eval $(call routed_netlist,psc_top,$(ROUTED_TOP_ODB),$(top_layout_settings)))
 # the kit's cell models stand in for the bench's own clock gate model
 ROUTED_MODELS = $(SCAN_CELLS) $(foreach macro,$(PART_MACROS) $(TOP_MACROS),tb/models/$(macro).sv)
 
-$(ROUTED)/routed/files.f: $(ROUTED_MODELS) $(ROUTED_NETLISTS)/psc_part.v $(ROUTED_NETLISTS)/psc_top.v tb/psc_tb.f
+$(ROUTED)/routed/files.f: $(ROUTED_MODELS) $(ROUTED_NETLISTS)/psc_part.v $(ROUTED_NETLISTS)/psc_top.v $(ROUTED)/rtl/files.f
 	@mkdir -p $(@D)
 	@printf '%s\n' $(ROUTED_MODELS) $(ROUTED_NETLISTS)/psc_part.v $(ROUTED_NETLISTS)/psc_top.v > $@
-	@grep -v '^rtl/\|^tb/models/' tb/psc_tb.f >> $@
+	@grep -v '/rtl/\|/tb/models/\|/tests/models/' $(ROUTED)/rtl/files.f >> $@
 
 # $(call latency_run,FOLDER,TEST,SIMULATION COMMAND)
 define latency_run
@@ -45,11 +45,12 @@ define latency_run
     echo $$status > $(1)/$(2).status; echo "bench test $(2): exit $$status after $$((SECONDS - start)) s"
 endef
 
-# the RTL's bench file list with the models of the kit's tie cells, which the revision field uses
-$(ROUTED)/rtl/files.f: tb/psc_tb.f tests/models/tie_cells.sv
+# The bench's file list, with the paths of the RTL and bench that the top was built from and the
+# models of the kit's tie cells, which the revision field uses. It is written afresh each time,
+# since the sources can come from another folder than the last time.
+$(ROUTED)/rtl/files.f: $(signed_sources) FORCE
 	@mkdir -p $(@D)
-	@cat tb/psc_tb.f > $@
-	@echo tests/models/tie_cells.sv >> $@
+	@{ sed 's|^|$(SIGNED_SRC)/|' $(SIGNED_SRC)/tb/psc_tb.f; echo $(SIGNED_SRC)/tests/models/tie_cells.sv; } > $@
 
 $(ROUTED)/rtl/%.status: $(ROUTED)/rtl/files.f FORCE
 	$(call latency_run,$(@D),$*,$(call simulation_command,psc_tb,$<))
@@ -103,12 +104,13 @@ latency-routed: $(foreach test,$(ROUTED_TESTS),$(ROUTED)/rtl/$(test).status $(RO
 	@echo "read latency on the routed netlists: every bank measured and within $(LATENCY_BOUND) cycles"
 
 # the RTL with three registers added to the crossbar hop, one more than the two reserve stages
-latency-routed-fails: $(ROUTED_BAD_PATCH) $(ROUTED)/rtl/$(ROUTED_BAD_TEST).status
+latency-routed-fails: $(ROUTED_BAD_PATCH) $(ROUTED)/rtl/$(ROUTED_BAD_TEST).status $(signed_sources)
 	@rm -rf $(ROUTED_BAD)
 	@mkdir -p $(ROUTED_BAD)
-	@cp -r rtl $(ROUTED_BAD)/rtl
+	@cp -r $(SIGNED_SRC)/rtl $(ROUTED_BAD)/rtl
 	@patch --quiet --no-backup-if-mismatch -d $(ROUTED_BAD) -p1 < $(ROUTED_BAD_PATCH)
-	@{ sed 's|^rtl/|$(ROUTED_BAD)/rtl/|' tb/psc_tb.f; echo tests/models/tie_cells.sv; } > $(ROUTED_BAD)/files.f
+	@{ sed 's|^rtl/|$(ROUTED_BAD)/rtl/|; s|^tb/|$(SIGNED_SRC)/tb/|' $(SIGNED_SRC)/tb/psc_tb.f; \
+	    echo $(SIGNED_SRC)/tests/models/tie_cells.sv; } > $(ROUTED_BAD)/files.f
 	$(call latency_run,$(ROUTED_BAD),$(ROUTED_BAD_TEST),$(call simulation_command,psc_tb,$(ROUTED_BAD)/files.f))
 	@if $(call latency_table,$(ROUTED_BAD_TEST),$(ROUTED_BAD),patched); then \
 	    echo "the latency check passed a read path three stages longer"; exit 1; fi
