@@ -326,8 +326,9 @@ a bit leaves the chain inverted.
      - even, odd, even (one for each flip-flop)
    * - 3
      - ``pclk``
-     - 436
-     - even
+     - 437, with the spare flip-flop ``spare_c19_flop`` after
+       ``u_apb_regs.config_hold[64]`` (436 in release 1.3)
+     - odd (even in release 1.3)
    * - 4, 5, 6 and likewise 8 to 10, 12 to 14, 16 to 18
      - ``clk``
      - 1,447 each
@@ -337,10 +338,10 @@ a bit leaves the chain inverted.
      - 1,448 each
      - even (1,450)
 
-The block holds 7,107 scan flip-flops at the top and 5,789 in each
-partition, 30,263 in all, and all of them are on chains. The spare
-flip-flops, 49 at the top and 33 in each partition, are tied and on no
-chain. Shift through all
+The block holds 7,108 scan flip-flops at the top, the spare flip-flop that
+release 1.3.1 uses among them, and 5,789 in each partition, 30,264 in all,
+and all of them are on chains. The other spare flip-flops, 48 at the top
+and 33 in each partition, are tied and on no chain. Shift through all
 20 chains was simulated on the final netlists
 (``make scan-shift-part scan-shift-top SCAN_STAGE=final``). The hand-off
 gives the same table with port names in ``psc_top_scan_chains.txt``.
@@ -443,6 +444,15 @@ to its new net, and each used output is joined to its loads. A fix keeps
 every layer up to M1, the supply shapes and the pins, changes only the
 signal wires and vias of its level, and is timed and signed off again.
 
+Release 1.3.1 is such a fix of the top. It uses 11 spares in two clusters,
+``c19`` beside the APB registers for ``STATUS.ERROR_SEEN`` and ``c20``
+beside the AXI read master for ``ERROR.RESP``, whose flip-flop and gates the
+hand-off's spare table lists apart, and sets the revision to 0x03. The
+specification's section Metal fix of release 1.3.1 gives its gates. The
+masks that it changes are V1 to V6 and M2 to M7, listed with their changed
+shapes in ``psc_top_masks.txt``. Its scan chain 3 has one more flip-flop
+and one more inversion.
+
 The low byte of ``ID`` is the revision field. Bit *n* is joined to
 ``u_apb_regs.u_revision.u_bitn.u_low`` or to ``u_high``, which stand side
 by side in one row. A fix sets the next revision by moving each bit that
@@ -487,6 +497,9 @@ inside the partition.
      - the pin table and the scan chain table
    * - ``psc_top_power.toml``, ``clock_insertion.txt``
      - the bump feed points and the clock insertion figures
+   * - ``psc_top_spares.txt``, ``psc_top_masks.txt``
+     - the spare table, with the spares that release 1.3.1 uses listed
+       apart, and the masks that it changes against release 1.3
    * - ``psc_part`` files
      - GDS, abstract, Liberty of the three corners, netlist, SPEF,
        constraints of each mode in the form above, pin table, scan chains
