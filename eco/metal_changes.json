@@ -2,6 +2,7 @@
   "groups": {
     "resp": {
       "clock": "clk",
+      "unit": "u_axi_read",
       "gates": [
         {"name": "resp_beat_upper_inverted", "function": "inverter",
          "inputs": {"A": "_30399_/Y"}},
@@ -17,6 +18,7 @@
     },
     "seen": {
       "clock": "pclk",
+      "unit": "u_apb_regs",
       "gates": [
         {"name": "seen_clear", "function": "ao32",
          "inputs": {"A1": "input41/Y", "A2": "rebuffer3808/Y", "A3": "_29845_/Y"}},

@@ -62,6 +62,9 @@ signoff-released-top: part-final part-views top-routed
 metal_spare_flops = python3 -c 'import json, re, sys; \
     spares = json.load(open(sys.argv[1]))["spares"]; \
     print(" ".join(sorted(spare["instance"] for spare in spares if re.fullmatch(r"spare_c[0-9]+_flop", spare["instance"]))))' $(1)
+# the change list's spares with the unit of each, as NAME=UNIT
+metal_spare_units = $(shell python3 -c 'import json, sys; \
+    print(" ".join(spare["instance"] + "=" + spare["unit"] for spare in json.load(open(sys.argv[1]))["spares"]))' $(1))
 # $(call metal_rerouted_count,CHANGE LIST)
 metal_rerouted_count = python3 -c 'import json, sys; print(len(set(json.load(open(sys.argv[1]))["nets_changed"])))' $(1)
 # $(call metal_config_except,CONFIGURATION)

@@ -70,6 +70,16 @@ proc unit_of {name} {
 # belong to no unit, and sit in the level's total, as in the stage's own report.
 set spare_name {^spare_c[0-9][0-9]_}
 
+# spares that a metal fix joined to the logic, as NAME=UNIT pairs: the flip-flop counts with its
+# unit, and the gates with the logic that the walk below places them in
+set spare_unit [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+    foreach pair $::env(SPARES_USED) {
+        lassign [split $pair =] spare unit
+        dict set spare_unit $spare $unit
+    }
+}
+
 # class of every cell: unit flip-flop, clock gate or macro, partition, physical, spare, tie,
 # added kind, or synthesized logic, which the walk below places
 foreach inst [$block getInsts] {
@@ -87,6 +97,12 @@ foreach inst [$block getInsts] {
         set class($name) [list physical "tap and end cells"]
     } elseif {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $master_name]} {
         set class($name) [list physical "fill and decap cells"]
+    } elseif {[dict exists $spare_unit $name]} {
+        if {[$master isSequential]} {
+            set class($name) [list flop [dict get $spare_unit $name]]
+        } else {
+            set class($name) [list logic ""]
+        }
     } elseif {[regexp $spare_name $name]} {
         if {[string match TIE* $master_name]} {
             set class($name) [list spare "spare tie cells" logic]
@@ -215,6 +231,31 @@ proc backward {inst} {
 # a cell that feeds only ports, it is the level's own (buffers of constant outputs). Any other
 # cell is shared logic.
 set shared_row "logic shared by units"
+
+# A metal fix moves loads and removes no cell, so a cell whose every load it moved stays and
+# feeds nothing. ACCOUNT_CHANGED_NETS names the nets whose pins the fix changed.
+set unloaded_row "logic left unloaded by the metal fix"
+set changed_nets [dict create]
+if {[info exists ::env(ACCOUNT_CHANGED_NETS)] && $::env(ACCOUNT_CHANGED_NETS) ne ""} {
+    set channel [open $::env(ACCOUNT_CHANGED_NETS)]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne ""} { dict set changed_nets [string trim $line] 1 }
+    }
+    close $channel
+}
+
+proc left_unloaded {inst} {
+    set outputs [signal_iterms $inst OUTPUT]
+    if {![llength $outputs]} { return 0 }
+    foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {![dict exists $::changed_nets [$net getName]]} { return 0 }
+        foreach load [$net getITerms] {
+            if {[$load getIoType] eq "INPUT"} { return 0 }
+        }
+    }
+    return 1
+}
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
     lassign $class($name) kind unit
@@ -224,6 +265,10 @@ foreach inst [$block getInsts] {
         # Setup repair can move a scan input behind an inverter pair of its own, which then
         # feeds that scan input alone and counts with the flop's unit.
         set fed [scan_units $inst]
+        if {![llength $fed] && [left_unloaded $inst]} {
+            set class($name) [list logic $unloaded_row]
+            continue
+        }
         if {![llength $fed]} { fail "logic cell $name feeds nothing" }
     }
     if {[llength $fed] == 1} {
@@ -245,6 +290,7 @@ foreach inst [$block getInsts] {
 set physical_rows [list "tap and end cells" "fill and decap cells"]
 set spare_rows [list "spare cells" "spare tie cells"]
 set rows [concat [list $level] $units [list $shared_row partitions] [dict keys $added_kinds] [list "tie cells"]]
+if {[dict size $changed_nets]} { lappend rows $unloaded_row }
 foreach row [concat $rows $spare_rows $physical_rows] {
     foreach column {flop gate logic macro} { set count($row,$column) 0 }
 }

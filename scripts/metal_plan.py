@@ -216,7 +216,7 @@ def main():
             pins = join(spare, gate["inputs"], gate["name"])
             output = outputs[gate["name"]]
             spare_rows.append({"instance": spare["instance"], "cluster": cluster, "function": spare["function"],
-                               "master": spare["master"], "gate": gate["name"], "group": group_name,
+                               "master": spare["master"], "gate": gate["name"], "group": group_name, "unit": group["unit"],
                                "clock": group["clock"], "location": [round(spare["x"], 3), round(spare["y"], 3)],
                                "pins": pins, "output": {"pin": "Y", "net": output},
                                "loads": gate.get("loads", [])})
@@ -229,7 +229,7 @@ def main():
 
         if ties_high:
             spare_rows.append({"instance": tie_high["instance"], "cluster": cluster, "function": "tie_high",
-                               "master": tie_high["master"], "gate": group_name + "_tie_high", "group": group_name,
+                               "master": tie_high["master"], "gate": group_name + "_tie_high", "group": group_name, "unit": group["unit"],
                                "clock": None, "location": [round(tie_high["x"], 3), round(tie_high["y"], 3)],
                                "pins": {}, "output": {"pin": "H", "net": tie_net},
                                "loads": group.get("tie_high_loads", [])})
@@ -301,7 +301,7 @@ def main():
                 mark(old, "tie left by %s/%s" % (flop["instance"], pin))
                 mark(new, "joined by %s/%s" % (flop["instance"], pin))
             spare_rows.append({"instance": flop["instance"], "cluster": cluster, "function": "flop",
-                               "master": flop["master"], "gate": group["flop"]["name"], "group": group_name,
+                               "master": flop["master"], "gate": group["flop"]["name"], "group": group_name, "unit": group["unit"],
                                "clock": group["clock"], "location": [round(flop["x"], 3), round(flop["y"], 3)],
                                "pins": joined, "output": {"pin": "QN", "net": flop_net},
                                "loads": [link_end + "/SI"]})
