@@ -44,3 +44,26 @@ psc_top,setup_slack_ns,0.041404
 psc_top,synth_cells,20507
 psc_top,timed_endpoints,42639
 psc_top,wire_length_um,424392
+psc_top_metal,bench_cycles,19288
+psc_top_metal,bench_fill_beats_per_tile,224.9
+psc_top_metal,bench_mean_footprint_height,39
+psc_top_metal,bench_mean_footprint_width,39.06
+psc_top_metal,bench_most_outstanding_bursts,16
+psc_top_metal,bench_peak_pixels_per_cycle,4
+psc_top_metal,bench_pixels_per_cycle,3.398
+psc_top_metal,bench_read_latency_cycles,6
+psc_top_metal,bench_workload_end_ns,18220.9
+psc_top_metal,bench_workload_start_ns,1076.9
+psc_top_metal,cell_area_um2,4480.93
+psc_top_metal,core_area_um2,93415.8
+psc_top_metal,die_area_um2,93415.8
+psc_top_metal,excepted_endpoints,15936
+psc_top_metal,exceptions,13
+psc_top_metal,hold_slack_ns,0.003011
+psc_top_metal,max_delays_ns,10.8889
+psc_top_metal,period_ns,0.888888
+psc_top_metal,power_mw,99.1798
+psc_top_metal,setup_slack_ns,0.041957
+psc_top_metal,synth_cells,20465
+psc_top_metal,timed_endpoints,42644
+psc_top_metal,wire_length_um,424617
