@@ -525,7 +525,8 @@ and the test or run that covers it. Bench runs are named by their
      - The integration notes give release 1.3.1's chain and spares. The
        scan chain table and the shift simulation of every chain run on the
        changed top in ``make signoff``.
-     - ``make scan-shift`` on the changed top
+     - ``make scan-shift-top SCAN_STAGE=final`` and ``make
+       scan-chain-tables`` on the changed top, in ``make signoff``
    * - J4
      - The specification claimed a comparison over all input values and an
        equivalence proof that nothing in the repository ran.
