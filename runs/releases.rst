@@ -5,7 +5,10 @@ A release is named by the commit whose clean checkout was signed off. Each
 row names the run record of that checkout's ``make signoff``, and every
 release stays buildable from its commit. Release 1.2 is built from commit
 c108b65, which holds its ECO flow and patches. Release 1.3 took the patches
-into the sources, and the ECO flow left main.
+into the sources, and the ECO flow left main. Release 1.3.1 is a change of
+metal on release 1.3's top, which its commit rebuilds from release 1.3's
+sources before it applies the change, and release 1.3 alone is still built
+from commit 3d4db50.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +17,15 @@ into the sources, and the ECO flow left main.
      - Commit
      - Run record
      - Changes
+   * - 1.3.1
+     - 3932f83
+     - ``release_1_3_1.rst``
+     - A change of metal alone on release 1.3's top: ``STATUS.ERROR_SEEN``
+       in a spare flip-flop on a ``pclk`` leaf and stitched into chain 3,
+       the worst response in ``ERROR.RESP``, and revision 0x03, from 11
+       spares in two clusters. No cell is added, removed, moved or resized,
+       34 nets are routed again and no other, and the masks V1 to V6 and M2
+       to M7 change. The partition is release 1.3's.
    * - 1.3
      - 3d4db50
      - ``release_1_3.rst``
@@ -59,6 +71,27 @@ into the sources, and the ECO flow left main.
      - 4f9d393
      - ``release_1_0.rst``
      - First release. Both levels and the assembled design are signed off.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 3932f83. It changes release 1.3's routed top in
+metal alone (specification, section Metal fix of release 1.3.1).
+``make signoff`` from a clean checkout of commit 5ac26f8 rebuilt the
+partition and release 1.3's top byte for byte, applied the change and gave
+SIGNOFF PASS for ``psc_part`` and ``psc_top_metal``, every mode and corner,
+with 0 cells added, removed, resized or moved and 34 nets rerouted. The run
+passed 20 of 20 steps in 63 minutes with 8 jobs, and commit 3932f83 records
+its figures. Then ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of commit
+3932f83 passed 20 of 20 steps in 60 minutes, with SIGNOFF PASS at both
+levels at the release bars, and gave the same final layouts byte for byte.
+
+Against release 1.3 the top's setup slack is +42.0 ps (+41.4), its hold
++3.0 ps, its power, hold cells and static drop unchanged, and chain 3 has
+one more flip-flop and one more inversion. The new scan link into the
+spare flip-flop holds by +18.6 ps at FF. Every logic cell of the top is
+still within 30 um of a whole cluster, now 29.19 um at worst, since two
+clusters are partly used.
 
 Release 1.3
 -----------

@@ -506,3 +506,13 @@ the arms.
      - 0
      - 4,481 (top)
      - :doc:`release_1_3`
+   * - release 1.3.1: ``make signoff`` and the hand-off set from a clean checkout of commit 5ac26f8, release 1.3's top changed in metal alone
+     - release 1.3 with ``eco/rtl.patch``
+     - GDS, sign-off of the partition and the changed top, SIGNOFF PASS, 20 of 20 steps, and the release run of commit 3932f83 at the release bars
+     - 21.4 (partition), 42.0 (top)
+     - 0
+     - 4.6 (partition), 3.0 (top)
+     - not read
+     - 0
+     - 4,481 (top)
+     - :doc:`release_1_3_1`
