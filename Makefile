@@ -3,6 +3,12 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_EFFORT ?= medium
 
+# The clk period in ps that the flow closes at. Every constraint derives its figures from it, and
+# sign-off sets it in the modes of each speed grade.
+CLK_PERIOD ?= 800
+export CLK_PERIOD
+CLK_PERIOD_NS := $(shell awk 'BEGIN { print $(CLK_PERIOD) / 1000 }')
+
 SHELL := /bin/bash
 comma := ,
 empty :=
@@ -101,11 +107,11 @@ PART_SDC := $(addprefix constraints/psc_part_,func.sdc shift.sdc clk_driver.sdc 
 PART_MACROS := fakeram_256x128
 PART_LIBS = $(slow_libs) $(foreach macro,$(PART_MACROS),$(LIB_DIR)/$(macro).lib)
 
-part_synth_settings = SYNTH_TOP=psc_part SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS='$(PART_LIBS)' \
+part_synth_settings = CLK_PERIOD=$(CLK_PERIOD) SYNTH_TOP=psc_part SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS='$(PART_LIBS)' \
     SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(PART_MACROS),$(LEF_DIR)/$(macro).lef)' \
     SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
     SYNTH_RTL='$(PART_RTL)' SYNTH_SDC=constraints/psc_part_func.sdc
-part_layout_settings = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(PART) MACROS='$(PART_MACROS)' \
+part_layout_settings = CLK_PERIOD=$(CLK_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(PART) MACROS='$(PART_MACROS)' \
     DONT_USE='$(DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' SDC_FUNC=constraints/psc_part_func.sdc SDC_SHIFT=constraints/psc_part_shift.sdc \
     NETLIST=$(PART)/synth/synth.v
 
@@ -255,3 +261,4 @@ include flow/spares.mk
 include flow/masks.mk
 include flow/metal_reports.mk
 include flow/release_equivalence.mk
+include flow/period.mk

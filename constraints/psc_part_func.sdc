@@ -1,4 +1,4 @@
-set clk_period 888.888
+set clk_period $::env(CLK_PERIOD)
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # the functional mode holds every scan flop and clock gate out of test

@@ -1,4 +1,4 @@
-set clk_period 888.888
+set clk_period $::env(CLK_PERIOD)
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # scan_en stays free, unlike in the functional mode, so that every view carries its setup and

@@ -23,7 +23,7 @@ corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wi
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 part_abstract_env = LEF_FILES='$(part_lefs)' PART_DEF=$(PART_VIEW_STAGE).def OUT_LEF=$(TOP)/part/psc_part.lef
-part_view_env = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(part_lefs)' PART_ODB=$(PART_VIEW_STAGE).odb \
+part_view_env = CLK_PERIOD=$(CLK_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(part_lefs)' PART_ODB=$(PART_VIEW_STAGE).odb \
     PART_SDC=$(word 1,$(PART_VIEW_SDC)) CORNER=$(1) LIB_FILES='$(call corner_libs,$(call corner_tag,$(1)))' \
     OUT_LIB=$(TOP)/part/psc_part_$(1).lib
 
@@ -48,7 +48,7 @@ top-part-views: $(TOP)/part/psc_part.lef $(foreach corner,$(part_corners),$(TOP)
 
 # synthesis, with the partition as a black box of its timing view
 TOP_LIBS = $(slow_libs) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(PART_VIEW_LIB_SLOW)
-top_synth_env = SYNTH_TOP=psc_top SYNTH_OUT_DIR=$(TOP)/synth THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+top_synth_env = CLK_PERIOD=$(CLK_PERIOD) SYNTH_TOP=psc_top SYNTH_OUT_DIR=$(TOP)/synth THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
     SYNTH_LIBS='$(TOP_LIBS)' \
     SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(PART_VIEW_LEF)' \
     SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
@@ -61,7 +61,7 @@ $(TOP)/synth/synth.v: $(TOP)/stamps/synth $(PART_VIEW_LEF) $(PART_VIEW_LIB_SLOW)
 	$(call logged,$(TOP)/logs/1_synth.log,$(top_synth_env) $(SYNTHESIS_RUN))
 
 # layout stages, each from the database of the one before
-top_layout_settings = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP) MACROS='$(TOP_MACROS)' \
+top_layout_settings = CLK_PERIOD=$(CLK_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP) MACROS='$(TOP_MACROS)' \
     DONT_USE='$(DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' SDC_FUNC=constraints/psc_top/func.sdc SDC_SHIFT=constraints/psc_top/shift.sdc \
     NETLIST=$(TOP)/synth/synth.v PART_LEF=$(PART_VIEW_LEF) PART_LIB_SLOW=$(PART_VIEW_LIB_SLOW) \
     PART_LIB_TYPICAL=$(PART_VIEW_LIB_TYPICAL) PART_LIB_FAST=$(PART_VIEW_LIB_FAST)

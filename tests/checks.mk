@@ -18,7 +18,7 @@ define four_state_run
 @mkdir -p $(1)
 @printf '%s\n' $(2) > $(1)/files.f
 @echo "four-state simulation: log in $(1)/simulation.log"
-@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,four_state_tb,$(1)/files.f) +id=$(FOUR_STATE_ID) \
+@status=0; timeout $(CHECK_SECONDS) $(call simulation_command,four_state_tb,$(1)/files.f) +id=$(FOUR_STATE_ID) +period_ns=$(CLK_PERIOD_NS) \
     > $(1)/simulation.log 2>&1 || status=$$?; echo $$status > $(1)/status
 endef
 

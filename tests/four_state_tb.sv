@@ -4,11 +4,9 @@ module four_state_tb;
 
   import psc_pkg::*;
 
-  localparam realtime CLK_PERIOD = 0.888;
   localparam realtime PCLK_PERIOD = 10.0;
 
   // minimum reset lengths
-  localparam realtime RST_LOW = (8 * CLK_PERIOD > 5 * PCLK_PERIOD) ? 8 * CLK_PERIOD : 5 * PCLK_PERIOD;
   localparam realtime PRESET_LOW = 5 * PCLK_PERIOD;
 
   localparam logic [31:0] SRC_BASE = 32'h0001_0000;
@@ -61,7 +59,15 @@ module four_state_tb;
   logic                           apb_pready;
   logic                           apb_pslverr;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  realtime clk_period;
+  realtime rst_low;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0)
+      $fatal(1, "no +period_ns= given");
+    rst_low = (8 * clk_period > 5 * PCLK_PERIOD) ? 8 * clk_period : 5 * PCLK_PERIOD;
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(PCLK_PERIOD / 2) pclk = ~pclk;
 
   psc_top dut (.*);
@@ -239,12 +245,13 @@ module four_state_tb;
     end
 
     // both resets from time 0, each released after its minimum length
+    wait (rst_low > 0.0);
     fork
-      #(RST_LOW) rst_n = 1'b1;
+      #(rst_low) rst_n = 1'b1;
       #(PRESET_LOW) presetn = 1'b1;
     join
     checking = 1;
-    $display("resets released at %t: rst_n after %0.3f ns, presetn after %0.3f ns", $realtime, RST_LOW, PRESET_LOW);
+    $display("resets released at %t: rst_n after %0.3f ns, presetn after %0.3f ns", $realtime, rst_low, PRESET_LOW);
 
     repeat (4) @(posedge pclk);
     apb_read(12'h000, id);

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=build/bench
-period_ns=${PERIOD_NS:-0.888888}
+period_ns=$(awk -v period="${CLK_PERIOD:?the clk period is not set}" 'BEGIN { print period / 1000 }')
 read -r -a tests <<< "${BENCH_TESTS:-peak workload stall axi reset_clk reset_apb reset_both apb eye border error error_seen}"
 read -r -a extra <<< "${BENCH_PLUSARGS:-}"
 

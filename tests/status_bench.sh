@@ -8,6 +8,7 @@ set -u
 root=$1
 out=$2
 : "${SIMULATE:?SIMULATE is not set}"
+period_ns=$(awk -v period="${CLK_PERIOD:?the clk period is not set}" 'BEGIN { print period / 1000 }')
 tests=${STATUS_BENCH_TESTS:-peak workload stall axi reset_clk reset_apb reset_both apb eye border error error_seen}
 unit=${STATUS_BENCH_UNIT:-1}
 copy_checks=${STATUS_COPY_CHECKS:-1}
@@ -42,7 +43,7 @@ failed=0
 runs=0
 if [ "$unit" != 0 ]; then
   status=0
-  timeout 600 $SIMULATE --top psc_axi_read_tb -f "$out/unit.f" +test=errors +period_ns=0.888888 > "$out/unit.log" 2>&1 || status=$?
+  timeout 600 $SIMULATE --top psc_axi_read_tb -f "$out/unit.f" +test=errors +period_ns=$period_ns > "$out/unit.log" 2>&1 || status=$?
   result=$(verdict "$out/unit.log" $status)
   echo "status bench: unit psc_axi_read_tb: $result ($(grep -m1 '^bench:' "$out/unit.log"))"
   runs=$((runs + 1))
@@ -51,7 +52,7 @@ fi
 
 for test in $tests; do
   status=0
-  timeout 600 $SIMULATE --top psc_tb $defines -f "$out/top.f" +test=$test +period_ns=0.888888 \
+  timeout 600 $SIMULATE --top psc_tb $defines -f "$out/top.f" +test=$test +period_ns=$period_ns \
     > "$out/$test.log" 2>&1 || status=$?
   result=$(verdict "$out/$test.log" $status)
   summary=$(grep -m1 -E 'status copies checked|STATUS reads' "$out/$test.log" | sed 's/^bench: //')

@@ -17,22 +17,28 @@ set_load 4 [all_outputs]
 set clk_edge [at_mean_arrival clk]
 set pclk_edge [at_mean_arrival pclk]
 
+# The interface budgets keep their share of the clk period in every speed grade, rounded to the
+# picosecond.
+set axi_budget [expr {round(0.50063 * $clk_period)}]
+set eye_budget [expr {round(0.39938 * $clk_period)}]
+set pixel_budget [expr {round(0.6525 * $clk_period)}]
+
 # memory fabric
-set_input_delay {*}$clk_edge -max 445 [get_ports -filter "direction == input" m_axi_*]
+set_input_delay {*}$clk_edge -max $axi_budget [get_ports -filter "direction == input" m_axi_*]
 set_input_delay {*}$clk_edge -min 0 [get_ports -filter "direction == input" m_axi_*]
-set_output_delay {*}$clk_edge -max 445 [get_ports -filter "direction == output" m_axi_*]
+set_output_delay {*}$clk_edge -max $axi_budget [get_ports -filter "direction == output" m_axi_*]
 set_output_delay {*}$clk_edge -min 0 [get_ports -filter "direction == output" m_axi_*]
 
 # eye position
-set_input_delay {*}$clk_edge -max 355 [get_ports -filter "direction == input" eye_*]
+set_input_delay {*}$clk_edge -max $eye_budget [get_ports -filter "direction == input" eye_*]
 set_input_delay {*}$clk_edge -min 0 [get_ports -filter "direction == input" eye_*]
-set_output_delay {*}$clk_edge -max 355 [get_ports -filter "direction == output" eye_*]
+set_output_delay {*}$clk_edge -max $eye_budget [get_ports -filter "direction == output" eye_*]
 set_output_delay {*}$clk_edge -min 0 [get_ports -filter "direction == output" eye_*]
 
 # compositor
-set_input_delay {*}$clk_edge -max 580 [get_ports -filter "direction == input" pix_*]
+set_input_delay {*}$clk_edge -max $pixel_budget [get_ports -filter "direction == input" pix_*]
 set_input_delay {*}$clk_edge -min 0 [get_ports -filter "direction == input" pix_*]
-set_output_delay {*}$clk_edge -max 580 [get_ports -filter "direction == output" pix_*]
+set_output_delay {*}$clk_edge -max $pixel_budget [get_ports -filter "direction == output" pix_*]
 set_output_delay {*}$clk_edge -min 0 [get_ports -filter "direction == output" pix_*]
 
 # control
@@ -46,7 +52,7 @@ set_output_delay {*}$pclk_edge -min 0 [get_ports -filter "direction == output" a
 # synchronizers (psc_reset_sync). Each path is bounded to one functional period of the
 # synchronizer's clock, clock latency aside, so that an assertion reaches the synchronized reset
 # within two edges, and hold is not checked on an asynchronous pin.
-set_max_delay 888.888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

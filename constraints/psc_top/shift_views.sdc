@@ -1,4 +1,5 @@
 # clocks
+set clk_period $::env(CLK_PERIOD)
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
