@@ -34,13 +34,16 @@ step() {
   fi
 }
 
-# partition to GDS and views, then its sign-off
+# partition to GDS and views, then its sign-off at each speed grade
 step part_build make THREADS="$jobs" part part-equivalence
 step part_signoff signoff run signoff/psc_part.toml -j "$jobs" "$verdict"
+step part_signoff_1250 signoff run signoff/psc_part_1250.toml -j "$jobs" "$verdict"
 
-# the top to GDS on the partition's views, then its sign-off
+# the top to GDS on the partition's views, then its sign-off at each speed grade, each on the
+# partition's run of its grade
 step top_build make THREADS="$jobs" top
 step top_signoff signoff run signoff/psc_top.toml -j "$jobs" "$verdict"
+step top_signoff_1250 signoff run signoff/psc_top_1250.toml -j "$jobs" "$verdict"
 
 # Trial changes of the revision on the final top through the stage of metal alone, from 0x04 to
 # 0x05 with its checks and sign-off's frozen check and DRC, and to 0xFB, every bit the other way;

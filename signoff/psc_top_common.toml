@@ -1,25 +1,25 @@
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/psc_top/func.sdc"]
+[files]
+synth = "build/psc_top/synth/synth.v"
+def = "build/psc_top/final.def"
+gds = "build/psc_top/final.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/psc_top/shift.sdc"]
+# The AXI read master's unit bench, which reaches COUNT's saturation and drives the frame start at
+# its ports, counts for coverage and mutants. The top bench with the assertions on both copies of
+# the status reaches into the RTL, which the mutants' flattened RTL does not keep, so make
+# status-bench runs it instead.
+[[extra_bench]]
+top = "psc_axi_read_tb"
+files = ["rtl/psc_pkg.sv", "rtl/psc_clock_gate.sv", "rtl/psc_axi_read.sv", "tb/models/ICGx1_ASAP7_75t_L.sv",
+         "tb/psc_axi_read_tb.sv"]
+plusargs = ["+test=errors"]
 
 [[macro]]
 name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x128"
-
-[[macro]]
-name = "psc_part"
-lef = "build/psc_part/views/psc_part.lef"
-gds = "build/psc_part/final.gds"
-model = ["rtl/psc_part.sv"]
-lib = { slow = "build/psc_part/views/psc_part_slow.lib", typical = "build/psc_part/views/psc_part_typical.lib", fast = "build/psc_part/views/psc_part_fast.lib" }
 
 # bump feed points on the M9 straps, as the grid stage writes them to
 # build/psc_top/reports/power_sources.toml
@@ -79,38 +79,14 @@ sources.VSS = [
   ["M9", 282.036, 197.820], ["M9", 290.036, 197.820], ["M9", 282.036, 257.820], ["M9", 290.036, 257.820],
 ]
 
-# the interface budgets in the shift mode, which the specification leaves to the project
-[[timing.port]]
-name = "m_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name = "eye_*"
-modes = ["shift"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-[[timing.port]]
-name = "pix_*"
-modes = ["shift"]
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
-
+# the shift mode's APB budget, which the specification leaves to the project
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# scan ports keep half the period in each mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
-
+# scan ports keep half the period in the shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
