@@ -25,10 +25,34 @@ step() {
   fi
 }
 
-# sign-off of the sources at both levels
+# The lane's proofs and their bad cases run one task at a time for minutes, so they run beside
+# the other steps and are collected at the end.
+background_names=()
+background_pids=()
+background_step() {
+  local name="$1"
+  shift
+  rm -f "build/ci/${name}.status"
+  (
+    start=$SECONDS
+    if "$@" >"build/ci/${name}.log" 2>&1; then status=pass; else status=FAIL; fi
+    echo "$status $((SECONDS - start))" >"build/ci/${name}.status"
+  ) &
+  background_names+=("$name")
+  background_pids+=("$!")
+}
+background_step lane_proof make THREADS=1 prove-lane prove-lane-fails lane-bench lane-bench-fails
+
+# sign-off of the sources at both levels of the 1.125 GHz grade
 checks="${CI_CHECKS:-lock,design,bench,coverage,mutants}"
 step signoff_part_sources signoff run signoff/psc_part.toml -j "$jobs" --only "$checks" --out build/ci/signoff_part
 step signoff_top_sources signoff run signoff/psc_top.toml -j "$jobs" --only "$checks" --out build/ci/signoff_top
+
+# the 1.25 GHz grade's lock, design files and bench at its period
+step signoff_part_1250_sources signoff run signoff/psc_part_1250.toml -j "$jobs" --only lock,design,bench \
+  --out build/ci/signoff_part_1250
+step signoff_top_1250_sources signoff run signoff/psc_top_1250.toml -j "$jobs" --only lock,design,bench \
+  --out build/ci/signoff_top_1250
 
 # one design unit per source file, and its bad case
 step module_per_file make THREADS="$jobs" module-per-file module-per-file-fails
@@ -47,12 +71,25 @@ step top_flow make THREADS="$jobs" top-ci
 # fault case
 step own_checks make THREADS="$jobs" checks
 
-# the lane's descriptor-rule proof and its directed bench, each with its bad case
-step lane_proof make THREADS="$jobs" prove-lane prove-lane-fails lane-bench lane-bench-fails
-
 # the bad cases of the target check and of the read latency check, whose own runs need the
 # final layouts that make signoff builds
 step own_check_cases make THREADS="$jobs" check-targets-fails latency-routed-fails
+
+# the steps that ran beside the others
+for index in "${!background_pids[@]}"; do
+  name="${background_names[$index]}"
+  wait "${background_pids[$index]}"
+  read -r status seconds <"build/ci/${name}.status" 2>/dev/null || status=FAIL
+  if [ "$status" = pass ]; then
+    passed=$((passed + 1))
+    echo "ci: ${name}: pass (${seconds} s, beside the other steps)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "ci: ${name}: FAIL, last lines of build/ci/${name}.log:"
+    tail -n 25 "build/ci/${name}.log" | sed 's/^/    /'
+  fi
+done
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
