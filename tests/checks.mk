@@ -247,3 +247,20 @@ error-seen-bench-fails: tests/status_bench.sh $(ERROR_SEEN_CASES) $(ERROR_SEEN_R
 	done; \
 	if [ $$missed -gt 0 ]; then echo "the error-seen bench missed $$missed bad cases or tests"; exit 1; fi
 	@echo "the error-seen bench rejects all $(words $(ERROR_SEEN_CASES) $(ERROR_SEEN_RECORD_CASES)) bad cases, as it must"
+
+# The workload's rate on the RTL at each fabric latency of the integration notes, at the flow's clk
+# period. It reports and judges nothing: the bench fails below 3.3 pixels per cycle, and sign-off
+# holds the rate at each grade's setting.
+FABRIC_LATENCIES ?= 110 112 114 122
+.PHONY: fabric-latency-rates
+fabric-latency-rates:
+	@mkdir -p $(CHECKS)/fabric_latency
+	@for latency in $(FABRIC_LATENCIES); do \
+	    BENCH_TESTS=workload BENCH_PLUSARGS=+latency=$$latency bash tests/run_bench.sh > $(CHECKS)/fabric_latency/run_$$latency.log 2>&1; \
+	    cp build/bench/logs/workload.log $(CHECKS)/fabric_latency/workload_$$latency.log || exit 1; \
+	    rate=$$(sed -n 's/^FIGURE pixels_per_cycle //p' $(CHECKS)/fabric_latency/workload_$$latency.log); \
+	    seen=$$(sed -n 's/^workload: .*fabric latency \([0-9]*\)$$/\1/p' $(CHECKS)/fabric_latency/workload_$$latency.log); \
+	    if [ -z "$$rate" ] || [ "$$seen" != "$$latency" ]; then \
+	        echo "fabric latency $$latency: the workload printed no rate at that latency"; exit 1; fi; \
+	    echo "fabric latency $$latency cycles, $$(awk "BEGIN { printf \"%.1f\", $$latency * $(CLK_PERIOD_NS) }") ns at $(CLK_PERIOD) ps: $$rate pixels per cycle"; \
+	done
