@@ -21,6 +21,13 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# The SDC takes the clk period from CLK_PERIOD, and a line that synthesis can't run is only a
+# warning, so the clock is checked here.
+set clocks [get_clocks -quiet clk]
+if {![llength $clocks] || abs([get_property $clocks period] - $env(CLK_PERIOD)) > 0.001} {
+    error "$env(SYNTH_SDC) gives no clk of $env(CLK_PERIOD) ps"
+}
+
 # port budgets count from the registers' mean clock arrival, so ports are timed against an ideal clock
 set_clock_latency 0 [get_clocks *]
 
