@@ -13,13 +13,14 @@ unmoved_layout_files = $(UNMOVED_LAYOUT)/psc_part/final.v $(UNMOVED_LAYOUT)/psc_
     $(UNMOVED_LAYOUT)/psc_part/views/psc_part_slow.lib $(UNMOVED_LAYOUT)/psc_part/views/psc_part_fast.lib \
     $(UNMOVED_LAYOUT)/handoff_work/parasitics/psc_part.spef $(UNMOVED_LAYOUT)/handoff_work/parasitics/psc_top.spef
 
-$(unmoved_layout_files):
+$(unmoved_layout_files) &:
 	@git cat-file -e $(UNMOVED_COMMIT)^{commit} || { echo "commit $(UNMOVED_COMMIT) is not in this checkout"; exit 1; }
 	@rm -rf $(UNMOVED_LAYOUT)/src && mkdir -p $(UNMOVED_LAYOUT)/src
 	git archive $(UNMOVED_COMMIT) | tar -x -C $(UNMOVED_LAYOUT)/src
 	$(MAKE) -C $(UNMOVED_LAYOUT)/src BUILD=$(abspath $(UNMOVED_LAYOUT)) THREADS=$(THREADS) part-views top-routed \
 	    $(abspath $(UNMOVED_LAYOUT))/handoff_work/parasitics/psc_part.spef $(abspath $(UNMOVED_LAYOUT))/handoff_work/parasitics/psc_top.spef
-	@test -s $@ || { echo "the build of commit $(UNMOVED_COMMIT) left no $@"; exit 1; }
+	@for file in $(unmoved_layout_files); do \
+	    test -s $$file || { echo "the build of commit $(UNMOVED_COMMIT) left no $$file"; exit 1; }; done
 
 $(UNMOVED_SOURCE)/constraints/psc_part_func.sdc:
 	@git cat-file -e $(UNMOVED_COMMIT)^{commit} || { echo "commit $(UNMOVED_COMMIT) is not in this checkout"; exit 1; }

@@ -60,6 +60,11 @@ step revision_trial_signoff signoff run signoff/psc_top_revision_trial.toml -j "
 # 3932f83 when build/release_1_3_1 lacks it.
 step release_equivalence make THREADS="$jobs" release-equivalence release-equivalence-fails
 
+# Release 1.4's constraints against today's at the 1.125 GHz period on release 1.4's final
+# layouts, which make rebuilds from commit 6cf49c3 when build/release_1_4 lacks them, and the
+# workload's rate at each fabric latency of the integration notes
+step constraints_unmoved make THREADS="$jobs" constraints-unmoved constraints-unmoved-fails fabric-latency-rates
+
 # the project's own checks on the final layouts
 step own_checks make THREADS="$jobs" checks
 step status_bench make THREADS="$jobs" status-bench status-bench-fails error-seen-bench error-seen-bench-fails module-per-file module-per-file-fails
