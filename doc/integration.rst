@@ -20,13 +20,20 @@ Clocks
      - ``shift``
      - Notes
    * - ``clk``
-     - 888.888 ps (1.125 GHz)
+     - 888.888 ps (1.125 GHz) or 800 ps (1.25 GHz), by speed grade
      - 10 ns
      - engine clock of both levels
    * - ``pclk``
      - 10 ns
      - 10 ns
      - APB only, with no phase relation to ``clk`` in either mode
+
+Both speed grades come from one layout of each level. The grade of 1.25 GHz
+is being prepared, and every figure of these notes is that of release 1.4
+at 1.125 GHz unless it names the grade. The constraints derive every
+figure that depends on the ``clk`` period from one setting, ``CLK_PERIOD``
+in ps, so a chip's own constraints can take the same figures at either
+period.
 
 The constraints take 27 ps of setup uncertainty and 8 ps of hold uncertainty
 on both clocks, and 5% OCV. They hold no other margin for clock jitter from
@@ -143,6 +150,14 @@ variation around it. Mesh reads add 1.7% at full width. The testbench
 measured 3.398 pixels per cycle on the worst test mesh with a fabric latency
 of 110 cycles (``make latency-routed``, on RTL and the routed netlists).
 
+At 1.25 GHz the fabric must deliver the same 0.77 beats per cycle, 31.0
+GB/s, and the 16 outstanding bursts still cover about 110 cycles, which is
+88 ns at that clock. The grade's fabric latency allowance is therefore 110
+cycles (88.0 ns), against 110 cycles (97.8 ns) at 1.125 GHz. At the latency
+of release 1.4 in nanoseconds, 122 cycles (97.6 ns), the workload on RTL
+reached 3.091 pixels per cycle, below the required 3.3, and 3.398 at 110
+cycles (``make fabric-latency-rates`` at 800 ps).
+
 The fabric must be reset with ``rst_n`` and must drop the beats still owed
 on bursts that were outstanding when ``rst_n`` fell, because the master
 forgets them.
@@ -217,79 +232,97 @@ specification derives these shares in section Port budgets.
    * - Boundary
      - Ports or path
      - Clock
-     - ``func``
+     - ``func``, 1.125 GHz
+     - ``func``, 1.25 GHz
      - ``shift``
    * - block, memory fabric
      - ``m_axi_*``, in and out
      - ``clk``
      - 445
+     - 401
      - 445
    * - block, eye position
      - ``eye_*``, in and out
      - ``clk``
      - 355
+     - 320
      - 355
    * - block, compositor
      - ``pix_*``, in and out
      - ``clk``
      - 580
+     - 522
      - 580
    * - block, control
      - ``apb_*``, in and out
      - ``pclk``
      - 4,500
      - 4,500
+     - 4,500
    * - block, scan data
      - ``scan_in``, ``scan_out`` (chain 3 on ``pclk``, the rest on ``clk``)
      - ``clk``, ``pclk``
      - 444.444
+     - 400
      - 5,000
    * - block, scan enable
      - ``scan_en``
      - ``clk`` and ``pclk``
+     - held at 0
      - held at 0
      - 5,000
    * - block, resets
      - ``rst_n`` and ``presetn`` to the first synchronizer stage
      - ``clk``, ``pclk``
      - 888.888 and 10,000, clock latency aside, no hold check
+     - 800 and 10,000
      - as ``func``
    * - partition inputs
      - ``bank_*``, ``fill_*``, ``texel_in*``, ``tile_*``, ``coord_credit``,
        ``pixel_credit``, ``rst_n``, ``scan_in``
      - ``clk``
      - 638.888 (250 inside)
+     - 550 (250 inside)
      - 9,750 (250 inside)
    * - partition scan enable
      - ``scan_en``
      - ``clk``
+     - held at 0
      - held at 0
      - 9,000 (1,000 inside)
    * - partition outputs
      - ``texel_out*``, ``coord_*``, ``credit_*``, ``pixel_*``, ``scan_out``
      - ``clk``
      - 738.888 (150 inside)
+     - 650 (150 inside)
      - 9,850 (150 inside)
    * - top register into a partition
      - to any partition input
      - ``clk``
      - 638.9
+     - 550
      - 9,750
    * - partition out to a top register
      - from any partition output
      - ``clk``
      - 738.9
+     - 650
      - 9,850
    * - crossbar hop
      - extraction register to lane input register, through the crossbar
      - ``clk``
      - 515.9, less up to 27 of derate
+     - 427, less up to 27 of derate
      - 9,627, less the derate
 
 A partition output reaches its pin at most 123 ps after the mean, since the
 partition holds the 27 ps of setup uncertainty inside its 150 ps. The
-compositor's budget leaves ``pix_ready`` 282 ps inside the block, and it
-drives only the output stage.
+compositor's budget leaves ``pix_ready`` 282 ps inside the block at
+1.125 GHz and 251 ps at 1.25 GHz, and it drives only the output stage. The
+partition keeps the same shares inside in both grades, and the top's
+interface budgets keep their share of the period. The specification derives
+the figures of both grades in sections Port budgets and Speed grade of
+1.25 GHz.
 
 Flat timing of both levels (``make flat-timing``, release 1.4's record run)
 left +267.9 ps on the worst path into a partition and +320.8 ps on the

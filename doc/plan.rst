@@ -28,7 +28,8 @@ Clocks, resets and modes
      - Notes
    * - ``clk``
      - clock
-     - 888.888 ps (1.125 GHz) in ``func``, 10 ns in ``shift``
+     - 888.888 ps (1.125 GHz) or 800 ps (1.25 GHz) in ``func``, by speed
+       grade, 10 ns in ``shift``
      - engine clock, both levels
    * - ``pclk``
      - clock
@@ -994,8 +995,10 @@ Every signal that crosses a partition edge starts or ends at a register
 beside the pin, except the crossbar hop, which runs from the extraction
 register of one partition to the lane input register of another. Budgets
 count from the mean clock arrival at the partition's registers. An input
-keeps 250 ps inside the partition (input delays of 638.888 ps in ``func``)
-and an output 150 ps (output delays of 738.888 ps). In ``shift`` the
+keeps 250 ps inside the partition (input delays of 638.888 ps in ``func``
+at 1.125 GHz) and an output 150 ps (output delays of 738.888 ps). The
+figures of this section are those of the 1.125 GHz grade, and section
+Speed grade of 1.25 GHz gives them at 800 ps. In ``shift`` the
 inputs keep the same 250 ps and the outputs 150 ps of the 10 ns period,
 except ``scan_en``, which keeps 1 ns inside the partition for its own tree.
 Minimum delays are 0 on both sides.
@@ -1027,9 +1030,10 @@ The top's own ports take the budgets of the specification, from the mean
 register arrival in ``func``: AXI4 445 ps, eye position 355 ps, compositor
 580 ps, and APB 4.5 ns on ``pclk``. ``pix_ready`` therefore has 888.888 -
 580 - 27 = 282 ps, which is why it drives only the output stage's clock gate
-and skid state. The crossings between ``clk`` and ``pclk`` and the two reset
-pins are bounded to one period of the receiving clock by maximum delays,
-with their hold checks removed, since each ends at a synchronizer.
+and skid state. The crossings between ``clk`` and ``pclk``, both ways, and
+``rst_n`` are bounded to one ``clk`` period by maximum delays, and
+``presetn`` to one ``pclk`` period, with their hold checks removed, since
+each ends at a synchronizer or at data held under one.
 
 Clock gating
 ------------
@@ -2075,3 +2079,165 @@ partition also the 4 to 6 ps that flat timing loses inside the block.
 The hand-off constraints take each clock's reference register at SS and at
 FF from the level's SDC on the final layout, in a session of one corner
 each, so ``make handoff`` needs the committed files and the layouts alone.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+A second speed grade runs ``clk`` at 1.25 GHz (800 ps). Uncertainty, OCV,
+corners, modes, outline, floorplans, pins and the cycle-level function,
+read latency 6 included, are those of release 1.4, and ``pclk`` and scan
+shift stay at 100 MHz. One layout of each level serves both grades, so the
+flow closes at 800 ps and each level's GDS is signed off twice, as
+``psc_part`` and ``psc_top`` at 1.125 GHz and as ``psc_part_1250`` and
+``psc_top_1250`` at 1.25 GHz. The grade's top is signed off on the
+partition's run of the same grade.
+
+Every figure that the constraints derive from the ``clk`` period follows
+one setting, ``CLK_PERIOD`` in ps. The flow takes it from make, and
+sign-off from the modes of each grade's configuration. With the setting at
+888.888 ps, the constraints of both levels resolve on release 1.4's final
+layouts, in both modes at SS and FF, to exactly those of release 1.4
+(``make constraints-unmoved``).
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The partition keeps 250 ps inside for an input and 150 ps for an output in
+both grades. These shares carry the port buffer, the hold cells, the
+capture register's offset from the mean clock arrival and the 27 ps of
+setup uncertainty, none of which scales with the period, so the top takes
+the whole 88.9 ps that the grade removes. An output still reaches its pin
+at most 123 ps after the mean. The top's interface budgets keep their share
+of the period, rounded to the picosecond (AXI4 50.06%, eye position 39.94%,
+compositor 65.25%), and APB keeps 4.5 ns on ``pclk``. Scan data ports keep
+half the ``clk`` period in ``func``. Nothing in ``shift`` depends on the
+``clk`` period of ``func`` except the top's interface budgets and the
+``rst_n`` bound, which keep their ``func`` values there.
+
+.. list-table:: Budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - Boundary
+     - Derivation
+     - 1.125 GHz
+     - 1.25 GHz
+   * - partition input delay
+     - period - 250
+     - 638.888
+     - 550
+   * - partition output delay
+     - period - 150
+     - 738.888
+     - 650
+   * - top register into a partition
+     - period - 250
+     - 638.9
+     - 550
+   * - partition out to a top register
+     - period - 123 - 27
+     - 738.9
+     - 650
+   * - crossbar hop, extraction to lane input register
+     - period - 250 - 123, less up to 27 of derate
+     - 515.9
+     - 427
+   * - AXI4, ``m_axi_*``
+     - 50.06% of the period
+     - 445
+     - 401
+   * - eye position, ``eye_*``
+     - 39.94% of the period
+     - 355
+     - 320
+   * - compositor, ``pix_*``
+     - 65.25% of the period
+     - 580
+     - 522
+   * - ``pix_ready`` inside the block
+     - period - compositor budget - 27
+     - 282
+     - 251
+   * - scan data, ``clk`` and ``pclk`` chains
+     - half the period
+     - 444.444
+     - 400
+   * - ``rst_n`` to its synchronizer
+     - one period, clock latency aside
+     - 888.888
+     - 800
+   * - crossings between ``clk`` and ``pclk``, each way
+     - one ``clk`` period, clock latency aside
+     - 888.888
+     - 800
+
+Flat timing of release 1.4's layouts left +267.9 ps on the worst path into
+a partition and +320.8 ps on the crossbar hop at SS. The same paths lose
+88.9 ps at 800 ps, so the inside shares need not move, and the grade's
+closure is a question of the paths that the trial at 800 ps records
+(Trial at 800 ps).
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+Each bound keeps data or a reset level ahead of what samples it, and each
+is checked without clock latency and without hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bound at 800 ps
+     - Reason
+   * - ``rst_n`` to ``u_reset_sync``
+     - one ``clk`` period, 800 ps
+     - An assertion must reach the synchronized reset within two ``clk``
+       edges, which the three-edge reset of the AXI outputs counts on, so
+       the bound follows the period.
+   * - ``presetn`` to ``u_preset_sync``
+     - one ``pclk`` period, 10 ns
+     - as ``rst_n``, on ``pclk``, which the grade leaves at 100 MHz
+   * - ``config_hold`` to ``config_copy``, ``pclk`` to ``clk``
+     - one ``clk`` period, 800 ps
+     - The copy loads on the request after two ``clk`` synchronizer
+       stages, so held data has at least one ``clk`` period from the
+       request's launch. The bound is the receiving period and follows it.
+   * - ``status_hold`` and ``error_hold`` to their copies, ``clk`` to
+       ``pclk``
+     - one ``clk`` period, 800 ps
+     - The copy loads on the acknowledge after two ``pclk`` stages, so one
+       ``pclk`` period would do. One ``clk`` period is kept because it is
+       tighter, holds the constraints at 1.125 GHz unchanged, and costs
+       nothing on paths that stay inside the APB block and its
+       synchronizers.
+   * - request, acknowledge and reset levels into ``psc_sync``
+     - one ``clk`` period each way, 800 ps
+     - A level into a two-stage synchronizer needs only to settle within
+       the bound of the data it qualifies, so it takes the same bound.
+
+Fabric latency
+~~~~~~~~~~~~~~
+
+The master keeps at most 16 bursts outstanding, so the read latency that
+it hides is counted in ``clk`` cycles, about 110 of them at the required
+rate, and a faster clock shortens it in nanoseconds. The fabric latency of
+release 1.4, 110 cycles or 97.8 ns, is 122 cycles at 1.25 GHz, where the
+workload falls to 3.091 pixels per cycle. The rate drops by about 0.026
+pixels per cycle for each cycle of latency past 110 and passes below 3.3
+between 112 and 114 cycles. The grade's allowance is therefore 110 cycles
+(88.0 ns), and its bench runs the workload there. A longer allowance in
+nanoseconds would need more bursts outstanding, which changes the
+cycle-level function.
+
+.. list-table:: Workload on RTL at 800 ps (``make fabric-latency-rates``)
+   :header-rows: 1
+
+   * - Fabric latency
+     - Pixels per cycle
+   * - 110 cycles, 88.0 ns
+     - 3.398
+   * - 112 cycles, 89.6 ns
+     - 3.342
+   * - 114 cycles, 91.2 ns
+     - 3.289
+   * - 122 cycles, 97.6 ns
+     - 3.091
