@@ -9,6 +9,13 @@ CLK_PERIOD ?= 800
 export CLK_PERIOD
 CLK_PERIOD_NS := $(shell awk 'BEGIN { print $(CLK_PERIOD) / 1000 }')
 
+# The speed grade whose sign-off sets the flow's period in its modes. Flat timing and the hand-off
+# set are made for that grade, in folders of its own, and compared with its sign-off runs.
+GRADE := $(strip $(foreach grade,psc_part psc_part_1250,\
+    $(if $(shell grep -x 'vars = { CLK_PERIOD = "$(CLK_PERIOD)" }' signoff/$(grade).toml),$(grade))))
+GRADE_SUFFIX := $(patsubst psc_part%,%,$(GRADE))
+grade_known = test "$(words $(GRADE))" = 1 || { echo "no single speed grade signs off at CLK_PERIOD $(CLK_PERIOD) ps"; exit 1; }
+
 SHELL := /bin/bash
 comma := ,
 empty :=
@@ -222,10 +229,13 @@ part-power-sources: $(PART)/power_sources.toml
 
 part: $(PART)/power_sources.toml
 
-# the early sign-off run on the stitched placement
-.PHONY: part-early
+# the early sign-off runs of both speed grades on the stitched placement, each in a folder of its own
+.PHONY: part-early part-early-1250
 part-early: $(PART)/3_2_stitch.odb
-	signoff run signoff/psc_part.toml --early $(PART)/3_2_stitch.def
+	signoff run signoff/psc_part.toml -j $(THREADS) --early $(PART)/3_2_stitch.def --out $(BUILD)/signoff/early_psc_part
+
+part-early-1250: $(PART)/3_2_stitch.odb
+	signoff run signoff/psc_part_1250.toml -j $(THREADS) --early $(PART)/3_2_stitch.def --out $(BUILD)/signoff/early_psc_part_1250
 
 # continuous integration: the partition through global placement and scan stitching, its
 # floorplan check and the check's bad case, and equivalence of that netlist
@@ -262,3 +272,4 @@ include flow/masks.mk
 include flow/metal_reports.mk
 include flow/release_equivalence.mk
 include flow/period.mk
+include flow/trial.mk

@@ -1,6 +1,6 @@
 # flat timing of the assembled design: both routed netlists linked through every partition
 # instance, the top's parasitics and each instance's own, one mode and one corner a session
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_PART_DIR ?= $(PART)
 FLAT_TOP_DIR ?= $(SIGNED_TOP)
 FLAT_MODES := func shift
@@ -19,6 +19,7 @@ flat_env = THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT
 define flat_run
 .PHONY: flat-timing-$(1)-$(2)
 flat-timing-$(1)-$(2):
+	@$$(grade_known)
 	$$(call logged,$(FLAT)/$(1)_$(2)/flat_timing.log,$$(call flat_env,$(1),$(2),$(FLAT)/$(1)_$(2)) $$(LAYOUT_RUN) scripts/flat_timing.tcl)
 	@grep -E "^(setup|hold)_worst_ps" $(FLAT)/$(1)_$(2)/summary.txt | sed 's/^/$(1) $(2): /'
 endef

@@ -76,9 +76,11 @@ hold-census-fails: scripts/hold_census.tcl tests/cases/hold_census_bad.tcl scrip
 # Workload power of the sign-off runs and hold cells of the census against the specification's
 # targets: 27.0 mW a partition and 135 mW assembled, at most 2,500 and 2,190 hold cells. The
 # top's power figure is that of the assembled design.
-POWER_HOLD_LIMITS := psc_part:27.0:2500 psc_top:135:2190
+# Both speed grades are held to the same targets, each on its own sign-off run, with the hold cells
+# of the one layout.
+POWER_HOLD_LIMITS := psc_part:27.0:2500 psc_top:135:2190 psc_part_1250:27.0:2500 psc_top_1250:135:2190
 power_hold_arguments = $(foreach entry,$(POWER_HOLD_LIMITS),$(word 1,$(subst :, ,$(entry))) \
-    $(1)/$(word 1,$(subst :, ,$(entry)))/report.json $(HOLD_CENSUS)/$(word 1,$(subst :, ,$(entry))).txt \
+    $(1)/$(word 1,$(subst :, ,$(entry)))/report.json $(HOLD_CENSUS)/$(patsubst %_1250,%,$(word 1,$(subst :, ,$(entry)))).txt \
     $(word 2,$(subst :, ,$(entry))) $(word 3,$(subst :, ,$(entry))))
 
 .PHONY: power-hold power-hold-fails

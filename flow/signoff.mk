@@ -14,7 +14,7 @@ top-views: $(TOP_VIEWS)/psc_top.lef $(foreach corner,$(PART_CORNERS),$(TOP_VIEWS
 # clock insertion delays that the top's tree offsets, one corner a session: the partition's own
 # delay as its timing view gives it and as measured in place, and the top's tree to each
 # partition clock pin
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_WORK := $(BUILD)/handoff_work$(GRADE_SUFFIX)
 CLOCK_INSERTION := $(HANDOFF_WORK)/clock_insertion
 
 # $(call clock_insertion_run,CORNER)
@@ -116,7 +116,7 @@ handoff_check_libs = $(call corner_libs,$(call corner_tag,$(2))) \
 # $(call handoff_sdc_check,LEVEL,MODE,CORNER,NETLIST,SPEF,SDC,RESULT)
 handoff_sdc_check = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(call corner_tag,$(3)) \
     CHECK_LIBS='$(call handoff_check_libs,$(1),$(3))' CHECK_NETLIST=$(4) CHECK_SPEF=$(5) CHECK_SDC=$(6) \
-    CHECK_REPORT=$(BUILD)/signoff/$(1)/report.json CHECK_OUT=$(7) $(TIMER_RUN) scripts/check_handoff_constraints.tcl
+    CHECK_REPORT=$(BUILD)/signoff/$(1)$(GRADE_SUFFIX)/report.json CHECK_OUT=$(7) $(TIMER_RUN) scripts/check_handoff_constraints.tcl
 
 # $(call handoff_sdc_run,LEVEL,MODE,CORNER), a step of the recipe's shell
 handoff_sdc_run = $(call handoff_sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).spef,$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(HANDOFF_CHECKS)/$(1)_$(2)_$(3).txt) \
@@ -126,7 +126,7 @@ handoff_sdc_run = $(call handoff_sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v
 # Hand-off views of both levels with what chip integration needs beside them: pin assignment, scan
 # chains, supply feed points, clock insertion delays, budgets and flat timing reports, and the
 # masks that a change of metal changes. Every file named here must be in the set and not empty.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 HANDOFF_FLAT_REPORTS := summary.txt paths.rpt crossbar.rpt $(foreach part,0 1 2 3,edge_u_part$(part).rpt) \
     $(foreach interface,$(FLAT_INTERFACES),interface_$(word 1,$(subst :, ,$(interface))).rpt)
@@ -153,6 +153,7 @@ handoff_check = missing=0; \
 .PHONY: handoff handoff-fails
 handoff: part-final part-views $(signed_top_routed) top-views pin-table flat-timing clock-insertion scan-chain-tables handoff-constraints \
     spare-check $(if $(SIGNED_CHANGES),spare-check-metal) $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef $(SIGNED_MASKS)
+	@$(grade_known)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/doc $(HANDOFF)/psc_part $(HANDOFF)/psc_top $(HANDOFF)/flat_timing
 	@cp $(PART)/final.gds $(HANDOFF)/psc_part/psc_part.gds
@@ -182,6 +183,7 @@ handoff: part-final part-views $(signed_top_routed) top-views pin-table flat-tim
 	    mkdir -p $(HANDOFF)/flat_timing/$$run && cp $(FLAT)/$$run/summary.txt $(FLAT)/$$run/*.rpt $(HANDOFF)/flat_timing/$$run/ || exit 1; \
 	done
 	@cp doc/integration.rst doc/plan.rst $(HANDOFF)/doc/
+	@echo "$(GRADE) $(CLK_PERIOD)" > $(HANDOFF)/GRADE
 	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS)
 	@echo "hand-off constraints check: logs in $(HANDOFF_CHECKS)"
 	@failed=0; \
