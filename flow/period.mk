@@ -5,7 +5,7 @@
 UNMOVED := $(BUILD)/constraints_unmoved
 UNMOVED_COMMIT := 6cf49c3
 UNMOVED_LAYOUT ?= $(BUILD)/release_1_4
-UNMOVED_PERIOD := $(shell sed -n 's/^vars = { CLK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/psc_part.toml | sort -u)
+UNMOVED_PERIOD := $(shell sed -n 's/^vars = { CLK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/psc_part.toml signoff/psc_top.toml | sort -u)
 UNMOVED_RUNS := $(foreach level,psc_part psc_top,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
 UNMOVED_SOURCE := $(UNMOVED)/release_source
 
@@ -53,7 +53,7 @@ $(foreach level,psc_part psc_top,$(foreach mode,func shift,$(foreach corner,SS F
 # one line a run, and a failure for any file that differs
 .PHONY: constraints-unmoved
 constraints-unmoved: $(foreach run,$(UNMOVED_RUNS),$(UNMOVED)/release/$(run).sdc $(UNMOVED)/today/$(run).sdc)
-	@test -n "$(UNMOVED_PERIOD)" || { echo "no single clk period in the modes of signoff/psc_part.toml"; exit 1; }
+	@test "$(words $(UNMOVED_PERIOD))" = 1 || { echo "no single clk period in the modes of signoff/psc_part.toml and signoff/psc_top.toml"; exit 1; }
 	@differ=0; for run in $(UNMOVED_RUNS); do \
 	    lines=$$(grep -c . $(UNMOVED)/today/$$run.sdc); \
 	    if cmp -s $(UNMOVED)/release/$$run.sdc $(UNMOVED)/today/$$run.sdc; then echo "$$run: $$lines lines, the same"; \

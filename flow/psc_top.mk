@@ -145,13 +145,16 @@ check-top-floorplan-fails: $(PART_VIEW_LEF) scripts/check_top_floorplan.tcl test
 	@grep "^FAIL" $(TOP)/logs/check_top_floorplan_bad.log
 	@echo "the top floorplan check rejects the bad case, as it must"
 
-# the early sign-off run on the synthesized netlist
-.PHONY: top-early
+# the early sign-off runs of both speed grades on the synthesized netlist, each in a folder of its own
+.PHONY: top-early top-early-1250
 top-early: $(TOP)/synth/synth.v
-	signoff run signoff/psc_top.toml -j $(THREADS) --early $(TOP)/synth/synth.v
+	signoff run signoff/psc_top.toml -j $(THREADS) --early $(TOP)/synth/synth.v --out $(BUILD)/signoff/early_psc_top
+
+top-early-1250: $(TOP)/synth/synth.v
+	signoff run signoff/psc_top_1250.toml -j $(THREADS) --early $(TOP)/synth/synth.v --out $(BUILD)/signoff/early_psc_top_1250
 
 .PHONY: top-ci
-top-ci: top-early check-top-floorplan check-top-floorplan-fails
+top-ci: top-early top-early-1250 check-top-floorplan check-top-floorplan-fails
 
 # the small picture in the README, from the routed top
 .PHONY: readme-picture

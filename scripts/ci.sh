@@ -54,15 +54,16 @@ step signoff_part_1250_sources signoff run signoff/psc_part_1250.toml -j "$jobs"
 step signoff_top_1250_sources signoff run signoff/psc_top_1250.toml -j "$jobs" --only lock,design,bench \
   --out build/ci/signoff_top_1250
 
-# one design unit per source file, and its bad case
-step module_per_file make THREADS="$jobs" module-per-file module-per-file-fails
+# one design unit per source file and each grade's period in its modes, each with its bad case
+step module_per_file make THREADS="$jobs" module-per-file module-per-file-fails grade-periods grade-periods-fails
 
 # status bench and the error-seen bench, each with its bad variants of the RTL
 step status_bench make THREADS="$jobs" status-bench status-bench-fails error-seen-bench error-seen-bench-fails
 
-# partition through scan stitching, its floorplan checks and its equivalence with the RTL
+# partition through scan stitching, its floorplan checks and its equivalence with the RTL, and
+# the early sign-off of both grades on its placement
 step part_flow make THREADS="$jobs" part-ci
-step part_early make THREADS="$jobs" part-early
+step part_early make THREADS="$jobs" part-early part-early-1250
 
 # top level: early sign-off of its netlist, placement and floorplan checks
 step top_flow make THREADS="$jobs" top-ci
