@@ -254,13 +254,14 @@ error-seen-bench-fails: tests/status_bench.sh $(ERROR_SEEN_CASES) $(ERROR_SEEN_R
 FABRIC_LATENCIES ?= 110 112 114 122
 .PHONY: fabric-latency-rates
 fabric-latency-rates:
-	@mkdir -p $(CHECKS)/fabric_latency
+	@mkdir -p $(CHECKS)/fabric_latency/$(CLK_PERIOD)
 	@for latency in $(FABRIC_LATENCIES); do \
-	    BENCH_TESTS=workload BENCH_PLUSARGS=+latency=$$latency bash tests/run_bench.sh > $(CHECKS)/fabric_latency/run_$$latency.log 2>&1; \
-	    cp build/bench/logs/workload.log $(CHECKS)/fabric_latency/workload_$$latency.log || exit 1; \
-	    rate=$$(sed -n 's/^FIGURE pixels_per_cycle //p' $(CHECKS)/fabric_latency/workload_$$latency.log); \
-	    seen=$$(sed -n 's/^workload: .*fabric latency \([0-9]*\)$$/\1/p' $(CHECKS)/fabric_latency/workload_$$latency.log); \
-	    if [ -z "$$rate" ] || [ "$$seen" != "$$latency" ]; then \
-	        echo "fabric latency $$latency: the workload printed no rate at that latency"; exit 1; fi; \
+	    BENCH_TESTS=workload BENCH_PLUSARGS=+latency=$$latency bash tests/run_bench.sh > $(CHECKS)/fabric_latency/$(CLK_PERIOD)/run_$$latency.log 2>&1; \
+	    cp build/bench/logs/workload.log $(CHECKS)/fabric_latency/$(CLK_PERIOD)/workload_$$latency.log || exit 1; \
+	    rate=$$(sed -n 's/^FIGURE pixels_per_cycle //p' $(CHECKS)/fabric_latency/$(CLK_PERIOD)/workload_$$latency.log); \
+	    seen=$$(sed -n 's/^workload: .*fabric latency \([0-9]*\)$$/\1/p' $(CHECKS)/fabric_latency/$(CLK_PERIOD)/workload_$$latency.log); \
+	    period=$$(sed -n 's/^clk period \(.*\) ns$$/\1/p' $(CHECKS)/fabric_latency/$(CLK_PERIOD)/run_$$latency.log); \
+	    if [ -z "$$rate" ] || [ "$$seen" != "$$latency" ] || [ "$$period" != "$(CLK_PERIOD_NS)" ]; then \
+	        echo "fabric latency $$latency: no rate from a run at that latency and a period of $(CLK_PERIOD_NS) ns"; exit 1; fi; \
 	    echo "fabric latency $$latency cycles, $$(awk "BEGIN { printf \"%.1f\", $$latency * $(CLK_PERIOD_NS) }") ns at $(CLK_PERIOD) ps: $$rate pixels per cycle"; \
 	done

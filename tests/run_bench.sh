@@ -51,6 +51,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-modu
   echo "FAIL bench build, see $build/logs/build.log"
   exit 1
 fi
+echo "clk period ${period_ns} ns"
 echo "bench built in $(printf '%.0f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
 
 total=0
