@@ -240,19 +240,19 @@ specification derives these shares in section Port budgets.
      - ``clk``
      - 445
      - 401
-     - 445
+     - as ``func`` of the grade
    * - block, eye position
      - ``eye_*``, in and out
      - ``clk``
      - 355
      - 320
-     - 355
+     - as ``func`` of the grade
    * - block, compositor
      - ``pix_*``, in and out
      - ``clk``
      - 580
      - 522
-     - 580
+     - as ``func`` of the grade
    * - block, control
      - ``apb_*``, in and out
      - ``pclk``
@@ -320,13 +320,14 @@ partition holds the 27 ps of setup uncertainty inside its 150 ps. The
 compositor's budget leaves ``pix_ready`` 282 ps inside the block at
 1.125 GHz and 251 ps at 1.25 GHz, and it drives only the output stage. The
 partition keeps the same shares inside in both grades, and the top's
-interface budgets keep their share of the period. The specification derives
+interface budgets keep their share of the period (AXI4 50.063%, eye
+position 39.938%, compositor 65.25%, rounded to the picosecond). The specification derives
 the figures of both grades in sections Port budgets and Speed grade of
 1.25 GHz.
 
 Flat timing of both levels (``make flat-timing``, release 1.4's record run)
-left +267.9 ps on the worst path into a partition and +320.8 ps on the
-crossbar hop at SS, with setup +41.6 ps at SS and hold +7.4 ps at SS and
+left +225.8 ps on the worst path into a partition (``u_part3``) and
++320.8 ps on the crossbar hop at SS, with setup +41.6 ps at SS and hold +7.4 ps at SS and
 +1.6 ps at FF over the whole design.
 
 Scan

@@ -2108,8 +2108,10 @@ capture register's offset from the mean clock arrival and the 27 ps of
 setup uncertainty, none of which scales with the period, so the top takes
 the whole 88.9 ps that the grade removes. An output still reaches its pin
 at most 123 ps after the mean. The top's interface budgets keep their share
-of the period, rounded to the picosecond (AXI4 50.06%, eye position 39.94%,
-compositor 65.25%), and APB keeps 4.5 ns on ``pclk``. Scan data ports keep
+of the period, rounded to the picosecond (AXI4 50.063%, eye position
+39.938%, compositor 65.25%), and APB keeps 4.5 ns on ``pclk``. The shares
+carry three decimals because 50.06% of 800 ps rounds to 400 ps, below the
+401 ps that the grade's limits give. Scan data ports keep
 half the ``clk`` period in ``func``. Nothing in ``shift`` depends on the
 ``clk`` period of ``func`` except the top's interface budgets and the
 ``rst_n`` bound, which keep their ``func`` values there.
@@ -2142,11 +2144,11 @@ half the ``clk`` period in ``func``. Nothing in ``shift`` depends on the
      - 515.9
      - 427
    * - AXI4, ``m_axi_*``
-     - 50.06% of the period
+     - 50.063% of the period
      - 445
      - 401
    * - eye position, ``eye_*``
-     - 39.94% of the period
+     - 39.938% of the period
      - 355
      - 320
    * - compositor, ``pix_*``
@@ -2170,11 +2172,14 @@ half the ``clk`` period in ``func``. Nothing in ``shift`` depends on the
      - 888.888
      - 800
 
-Flat timing of release 1.4's layouts left +267.9 ps on the worst path into
-a partition and +320.8 ps on the crossbar hop at SS. The same paths lose
-88.9 ps at 800 ps, so the inside shares need not move, and the grade's
-closure is a question of the paths that the trial at 800 ps records
-(Trial at 800 ps).
+Flat timing of release 1.4's layouts left +225.8 ps on the worst path into
+a partition (``u_part3``) and +320.8 ps on the crossbar hop at SS. The same
+paths lose 88.9 ps at 800 ps, so the inside shares need not move. The
+partition registers sit 17.9 to 23.5 ps ahead of the top's mean clock
+arrival at SS in release 1.4, which a path from a top register into a
+partition loses from its 550 ps, and the paths into a partition keep about
+137 ps beyond that. The grade's closure is a question of the paths that the
+run record Trial of the 1.25 GHz grade through global route lists.
 
 Crossing bounds
 ~~~~~~~~~~~~~~~
@@ -2190,9 +2195,9 @@ is checked without clock latency and without hold.
      - Reason
    * - ``rst_n`` to ``u_reset_sync``
      - one ``clk`` period, 800 ps
-     - An assertion must reach the synchronized reset within two ``clk``
-       edges, which the three-edge reset of the AXI outputs counts on, so
-       the bound follows the period.
+     - An assertion must be sampled by the first or second ``clk`` edge
+       after it reaches the pin, from which the AXI outputs reach their
+       reset values within three edges, so the bound follows the period.
    * - ``presetn`` to ``u_preset_sync``
      - one ``pclk`` period, 10 ns
      - as ``rst_n``, on ``pclk``, which the grade leaves at 100 MHz
@@ -2223,8 +2228,9 @@ rate, and a faster clock shortens it in nanoseconds. The fabric latency of
 release 1.4, 110 cycles or 97.8 ns, is 122 cycles at 1.25 GHz, where the
 workload falls to 3.091 pixels per cycle. The rate drops by about 0.026
 pixels per cycle for each cycle of latency past 110 and passes below 3.3
-between 112 and 114 cycles. The grade's allowance is therefore 110 cycles
-(88.0 ns), and its bench runs the workload there. A longer allowance in
+between 112 and 114 cycles. The grade keeps the 110 cycles of the
+1.125 GHz grade as its allowance (88.0 ns), which leaves 3% of the rate in
+hand, and its bench runs the workload there. A longer allowance in
 nanoseconds would need more bursts outstanding, which changes the
 cycle-level function.
 
