@@ -226,7 +226,57 @@ proc read_constraints_after_tree {} {
         read_sdc -mode $mode $::env(SDC_[string toupper $mode])
     }
     strict_queries 0
+    foreach mode {func shift} {
+        count_outputs_from_clock_edge $mode
+    }
     set_mode func
+}
+
+# The router's timer takes an output's reference register at its early arrival for setup, with
+# credit for the clock path that it shares with the launching register, and at its late arrival
+# for hold, where sign-off takes the late arrival for setup and the early one for hold. It read
+# the outputs 20 ps worse than sign-off at SS and 13 ps worse at FF. Each such delay is therefore
+# set again against the clock edge, with the register's late arrival at the slow corner in the
+# setup value and its early arrival at the fast corner in the hold value, so setup at FF and hold
+# at SS read some 70 ps better than at sign-off.
+proc count_outputs_from_clock_edge {mode} {
+    set written $::build_dir/constraints_$mode.sdc
+    write_sdc -mode $mode -digits 6 $written
+    set channel [open $written]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    file delete $written
+
+    set_mode $mode
+    set arrivals {}
+    set delays {}
+    foreach line $lines {
+        if {![string match "set_output_delay *-reference_pin *" $line]} continue
+        if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(max|min) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+                $line -> delay clock side pin port]} {
+            error "mode $mode: an output delay in a form that is not read: $line"
+        }
+        if {[dict exists $delays $port $side]} { error "mode $mode: $port has two $side output delays" }
+        set scene ${mode}_[expr {$side eq "max" ? "slow" : "fast"}]
+        if {![dict exists $arrivals $pin $clock $scene]} {
+            with_output_to_variable text { report_arrival -scene $scene -digits 6 [get_pins $pin] }
+            set head "($clock ^) r "
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+                error "mode $mode: no arrival of $clock at $pin in $scene"
+            }
+            dict set arrivals $pin $clock $scene [list $early $late]
+        }
+        lassign [dict get $arrivals $pin $clock $scene] early late
+        dict set delays $port $side [list $clock [expr {$side eq "max" ? $delay - $late : $delay - $early}]]
+    }
+    dict for {port sides} $delays {
+        dict for {side setting} $sides {
+            lassign $setting clock delay
+            set_output_delay $delay -clock $clock -$side [get_ports $port]
+        }
+    }
+    puts "mode $mode: output delays of [dict size $delays] ports count from the clock edge"
 }
 
 # Hold repair in two passes, the only step that may take the delay cells. Paths between

@@ -154,11 +154,9 @@ set setup_margin 10
 set hold_margin 8
 repair_design
 
-# The setup repair keeps every cell's threshold. Its first pass sizes all cells for slack and
-# area, and a swap to SLVT costs no area, so once a few hundred output ports fall under its aim
-# it moves over a thousand cells to SLVT, nearly all on paths with 80 ps or more to spare. Those
-# ports read about 20 ps worse here than at sign-off, which takes the reference register at its
-# late arrival.
+# The setup repair keeps every cell's threshold. Once any end falls under its aim, its first pass
+# sizes all cells for slack and area, and a swap to SLVT costs no area, so it would move over a
+# thousand cells to SLVT, nearly all on paths with 80 ps or more to spare.
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 repair_hold $hold_margin ""
 detailed_placement
