@@ -382,6 +382,62 @@ work on the failing paths alone. The top's flow also keeps no port buffer.
 inputs and one AXI input start with a hold cell, where release 1.4 had one
 such input.
 
+With the flow's output budgets
+------------------------------
+
+The flow then counted output delays from the clock edge as sign-off does
+(run record Output budgets in the flow), and both levels were built again
+the same way from commit 27e4df3 (5 minutes 41 seconds for both levels and
+``trial-paths``). The top was synthesized again on the new partition views
+and placed differently. ``trial-paths`` reads the constraints as they stand,
+so its layout sessions still read the partition's outputs by the layout
+tool's count, and OpenSTA gives sign-off's.
+
+.. list-table:: At ``5_1_grt``, commit 27e4df3 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - ``psc_part``
+     - ``psc_top``
+   * - setup at SS, one corner, layout tool and OpenSTA
+     - +2.0, +25.6
+     - +32.1, +32.3
+   * - hold at FF, one corner
+     - +1.0
+     - +4.4
+   * - mean register arrival at SS
+     - 229.1
+     - 411.7
+   * - SLVT share, the flow's count
+     - 8.2%
+     - 9.0%
+   * - congested gcells, tracks over capacity
+     - 22, 22
+     - 53, 65
+   * - register to register
+     - +30.4, ``u_lane_coord``, 25 cells, 8 SLVT
+     - +75.3, ``u_eye_intake`` to ``u_mesh_store``, skew -0.3
+   * - from an SRAM
+     - +344.9
+     - +324.6
+   * - partition inputs, outputs (layout tool)
+     - +41.2, +2.0 (``coord_y[3]``)
+     -
+   * - into, out of a partition, crossbar hop
+     -
+     - +105.1, +96.3, +225.2
+   * - ``pix_ready``, ``pix_data``
+     -
+     - +32.1 (gate 30.3 um from its pin), +67.4 (42.0 um)
+
+The output stage stood near its pins this time and the register pair of
+``u_eye_intake`` kept its skew, so the two classes that the first build put
+on the floorplan and the clock tree moved by the placement alone. Both
+stay assigned as above, since nothing in the flow holds them. The top's
+mean insertion rose to 411.7 ps, 49 ps above the first build's, which the
+run record Top clock insertion, releases 1.3 and 1.4 explains: nothing
+bounds the partition branch's arrival.
+
 Layout
 ------
 
