@@ -231,10 +231,10 @@ Fields not listed read as 0 and ignore writes. Reset values apply at
      - ``ID``
      - 31:0
      - RO
-     - 0x5053_4304
+     - 0x5053_4305
      - identification (0x5053_4301 in release 1.1.1 and earlier); bits 7:0
        are the revision below: 0x02 in releases 1.2 and 1.3, 0x03 in
-       release 1.3.1, 0x04 in release 1.4
+       release 1.3.1, 0x04 in release 1.4, 0x05 in the build after it
    * - 0x04
      - ``CTRL``
      - 0 ``START``
@@ -396,10 +396,11 @@ different copies, so only the fields of one read are consistent. A configuration
 frame start, so writes during a frame never change it.
 
 The revision in bits 7:0 of ``ID`` counts the layouts of one design. A
-build of every layer takes the next free value, 0x04 in release 1.4, and each
-later fix of metal alone on that build takes the next. Every bit has a
-tie-high and a tie-low cell, both kept, and one via joins the bit to one of
-them, so a change of the revision alone changes one via mask.
+build of every layer takes the next free value, 0x05 in the build after
+release 1.4, and each later fix of metal alone on that build takes the
+next. Every bit has a tie-high and a tie-low cell, both kept, and one via
+joins the bit to one of them, so a change of the revision alone changes one
+via mask.
 
 ``STATUS.ERROR_SEEN`` records every error that sets ``AXI_ERROR``, in
 release 1.4 by these rules:

@@ -1782,20 +1782,21 @@ Revision field
 The low byte of ``ID`` comes from ``psc_revision`` in the APB register
 block. For each bit it holds a tie-high, a tie-low and a BUFx2 that drives
 the bit, all three kept by synthesis and layout, with the buffer's input
-joined to one tie. Release 1.4 joins them to read 0x04. The floorplan stage
-makes the 24 cells and their nets dont_touch, so that no repair removes a
-buffer. The spares stage places each bit's three cells side by side in one
-row, FIRM, where global placement put its buffer, and draws their wiring
-as special wiring before any net is routed. Each tie output rises by a V1
-to an M2 stub on a track of its own, and the buffer's input rises by V1,
-M2 and V2 to one M3 segment that crosses both stubs. The bit's value is a
+joined to one tie. The build after release 1.4 joins them to read 0x05,
+where release 1.4 read 0x04. The floorplan stage makes the 24 cells and
+their nets dont_touch, so that no repair removes a buffer. The spares stage
+places each bit's three cells side by side in one row, FIRM, where global
+placement put its buffer, and draws their wiring as special wiring before
+any net is routed. Each tie output rises by a V1 to an M2 stub on a track
+of its own, and the buffer's input rises by V1, M2 and V2 to one M3
+segment that crosses both stubs. The bit's value is a
 single V2 at one of the two crossings, whose enclosures lie within the stub
 and the segment at both. The buffer's M2 track stands at least two tracks
 from both tie tracks and the segment 40 nm from every supply shape on M2
 and M3. The router neither routes nor moves these nets, and the spare check
 of the top's final layout finds every bit's three cells fixed and abutting,
 its wiring special alone, one selecting V2 that agrees with the buffer's
-connection, and the byte 0x04.
+connection, and the byte 0x05.
 
 A fix sets a bit by moving its selecting V2 to the other crossing and the
 buffer's input to the other tie's net, which changes the V2 mask alone
@@ -1807,6 +1808,11 @@ still a change of both levels, and both are signed off again. The fix's
 RTL change sets the same value in ``ID_VALUE`` and the bench's expected
 ``ID``, so that the bench, equivalence and the RTL comparison all see the
 new value.
+
+``make signoff`` runs two trial changes of the revision on the final top
+through the stage of metal alone, and neither is a release. The first sets
+the next value, 0x06, which moves the V2 of bits 0 and 1, and the second
+sets 0xFA, every bit the other way.
 
 The spare check runs on each level's final layout in ``make signoff``, with
 a bad case that must fail. It reports the spares by function and cluster,
@@ -2062,8 +2068,9 @@ Layout
 Both levels are laid out again on release 1.3's floorplans, spare clusters
 and pin assignment. The revision field takes the form of the section
 Revision field, so a change of the revision takes the V2 mask alone; two
-trial changes (0x04 to 0x05, and to 0xFB, every bit the other way) run
-through the stage of metal alone in ``make signoff`` and are no release.
+trial changes (0x04 to 0x05, and to 0xFB, every bit the other way) ran
+through the stage of metal alone in release 1.4's ``make signoff`` and are
+no release.
 
 The partition's setup repair after the clock tree keeps every cell's
 threshold. Its first pass, which sizes cells for slack and area, had moved

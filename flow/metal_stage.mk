@@ -4,10 +4,10 @@
 # routed in a scratch session in which every other net is held as special wiring, and their new
 # wiring is spliced into the start layout. A trial, such as a change of the revision alone, takes
 # a folder of its own:
-#   make metal-layout METAL=build/psc_top_revision_trial METAL_CHANGE_LIST=eco/revision_0x05.json
+#   make metal-layout METAL=build/psc_top_revision_trial METAL_CHANGE_LIST=eco/revision_0x06.json
 METAL := $(BUILD)/psc_top_metal
 METAL_BASE ?= $(TOP)/final
-METAL_CHANGE_LIST ?= eco/revision_0x05.json
+METAL_CHANGE_LIST ?= eco/revision_0x06.json
 METAL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(PART_VIEW_LEF)
 
 # a change list of revision vias alone changes V2 and no other mask

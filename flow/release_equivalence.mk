@@ -1,5 +1,5 @@
-# Release 1.4 against release 1.3.1's final top. The released netlist is the one that make builds
-# from commit 3932f83, and the new one is the synthesis of rtl/.
+# The top's synthesis against release 1.3.1's final top. The released netlist is the one that make
+# builds from commit 3932f83, and the new one is the synthesis of rtl/.
 include tools/release_equivalence.mk
 
 RELEASE_EQUIV := $(BUILD)/release_equivalence
@@ -11,7 +11,7 @@ RELEASE_EQUIV_LIBS = $(slow_libs) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(mac
 
 # the two differences: the revision and ERROR_SEEN's next state
 RELEASED_REVISION := 03
-RELEASE_REVISION := 04
+RELEASE_REVISION := 05
 REVISION_BITS := u_apb_regs.u_revision.u_bit%d.
 RELEASED_ERROR_SEEN := spare_c19_flop
 RELEASE_ERROR_SEEN = u_apb_regs.error_seen$$*

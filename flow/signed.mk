@@ -2,7 +2,7 @@
 # from. A change of metal alone on the final top is signed off by pointing SIGNED_TOP at the metal
 # stage's folder, with SIGNED_CHANGES at its change list and SIGNED_MASKS at its mask comparison.
 SIGNED_TOP ?= $(TOP)
-SIGNED_ID ?= 50534304
+SIGNED_ID ?= 50534305
 SIGNED_CHANGES ?=
 SIGNED_MASKS ?=
 signed_top_routed = $(if $(filter $(TOP),$(SIGNED_TOP)),top-routed,metal-layout)

@@ -38,7 +38,7 @@ module psc_apb_regs
   localparam logic [9:0] WORD_LATENCY1 = 10'h00d;
   localparam logic [9:0] WORD_LATENCY2 = 10'h00e;
   localparam logic [9:0] WORD_LATENCY3 = 10'h00f;
-  localparam logic [31:0] ID_VALUE = 32'h5053_4304;
+  localparam logic [31:0] ID_VALUE = 32'h5053_4305;
 
   typedef struct packed {
     logic         eye;

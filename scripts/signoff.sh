@@ -45,11 +45,11 @@ step top_build make THREADS="$jobs" top
 step top_signoff signoff run signoff/psc_top.toml -j "$jobs" "$verdict"
 step top_signoff_1250 signoff run signoff/psc_top_1250.toml -j "$jobs" "$verdict"
 
-# Trial changes of the revision on the final top through the stage of metal alone, from 0x04 to
-# 0x05 with its checks and sign-off's frozen check and DRC, and to 0xFB, every bit the other way;
+# Trial changes of the revision on the final top through the stage of metal alone, from 0x05 to
+# 0x06 with its checks and sign-off's frozen check and DRC, and to 0xFA, every bit the other way;
 # neither trial is a release.
-trial="METAL=build/psc_top_revision_trial METAL_CHANGE_LIST=eco/revision_0x05.json"
-every_bit="METAL=build/psc_top_revision_all METAL_CHANGE_LIST=eco/revision_0xfb.json"
+trial="METAL=build/psc_top_revision_trial METAL_CHANGE_LIST=eco/revision_0x06.json"
+every_bit="METAL=build/psc_top_revision_all METAL_CHANGE_LIST=eco/revision_0xfa.json"
 step revision_trial make THREADS="$jobs" $trial metal-layout mask-changes mask-changes-fails metal-nets-check \
   metal-nets-check-fails spare-check-metal spare-check-metal-fails metal-changed-paths
 step revision_every_bit make THREADS="$jobs" $every_bit metal-layout mask-changes metal-nets-check spare-check-metal

@@ -2,16 +2,16 @@ include = ["signoff/psc_top.limits.toml", "signoff/psc_top_common.toml"]
 name = "psc_top_revision_trial"
 design = "designs/psc_top.json"
 
-# A trial change of the revision from 0x04 to 0x05 on release 1.4's routed top, made by the metal
-# stage with eco/revision_0x05.json in a folder of its own. It is no release, and the RTL keeps
-# 0x04, so it is judged on its layout alone (--only frozen,drc).
+# A trial change of the revision from 0x05 to 0x06 on the routed top, made by the metal stage with
+# eco/revision_0x06.json in a folder of its own. It is no release, and the RTL keeps 0x05, so it is
+# judged on its layout alone (--only frozen,drc).
 [files]
 synth = "build/psc_top/synth/synth.v"
 def = "build/psc_top_revision_trial/final.def"
 gds = "build/psc_top_revision_trial/final.gds"
 
-# Release 1.4's final layout. The change moves one V2 of bit 0, so every layer but M2, V2 and M3 is
-# held; those two metals can't be listed, because the check counts a via on both of its metals.
+# The top's final layout. The change moves the V2 of bits 0 and 1, so every layer but M2, V2 and M3
+# is held; those two metals can't be listed, because the check counts a via on both of its metals.
 # make mask-changes on the trial shows that M2 and M3 themselves do not change.
 [frozen]
 start = "build/psc_top/final.def"
@@ -34,7 +34,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the two tie nets of bit 0, between which the buffer's input and its wiring move
+# the tie nets of bits 0 and 1, between which each buffer's input and its wiring move
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 4

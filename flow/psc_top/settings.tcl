@@ -77,4 +77,4 @@ set spare_focus {apb u_apb_regs.* axi u_axi_read.* coalescer u_coalescer.* sched
 
 # the revision field's cells, three for each bit of the low byte of ID, and the value it reads
 set revision_prefix u_apb_regs.u_revision.
-set revision_value 0x04
+set revision_value 0x05

@@ -71,10 +71,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
 }
 
-# bit 0 loses its selecting via
-set low [revision_inst 0 u_low]
-set net [[$low findITerm L] getNet]
-set y [stub_y $net $low]
+# bit 0 loses its selecting via, on the stub of whichever tie its buffer reads
+set net [[[revision_inst 0 u_drive] findITerm A] getNet]
+set tie ""
+foreach {name pin} {u_high H u_low L} {
+    if {[[[revision_inst 0 $name] findITerm $pin] getNet] eq $net} { set tie [revision_inst 0 $name] }
+}
+if {$tie eq ""} { error "revision bit 0: the buffer's input is on neither tie's net" }
+set y [stub_y $net $tie]
 set removed 0
 foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -84,8 +88,8 @@ foreach swire [$net getSWires] {
         }
     }
 }
-if {$removed != 1} { error "revision bit 0 had $removed selecting vias on its tie-low stub" }
-puts "bad case: revision bit 0 lost its selecting via"
+if {$removed != 1} { error "revision bit 0 had $removed selecting vias on the stub of [$tie getName]" }
+puts "bad case: revision bit 0 lost its selecting via on the stub of [$tie getName]"
 
 # bit 1's tie-low two rows up
 set tie [revision_inst 1 u_low]

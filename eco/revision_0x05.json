@@ -1,3 +1,0 @@
-{
-  "revision": {"prefix": "u_apb_regs.u_revision.", "from": "0x04", "to": "0x05"}
-}
