@@ -5,6 +5,17 @@ design = "designs/psc_top.json"
 # A trial change of the revision from 0x05 to 0x06 on the routed top, made by the metal stage with
 # eco/revision_0x06.json in a folder of its own. It is no release, and the RTL keeps 0x05, so it is
 # judged on its layout alone (--only frozen,drc).
+# the modes of the 1.125 GHz grade, whose limits the trial takes
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_top/func.sdc"]
+vars = { CLK_PERIOD = "888.888" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_top/shift.sdc"]
+vars = { CLK_PERIOD = "888.888" }
+
 [files]
 synth = "build/psc_top/synth/synth.v"
 def = "build/psc_top_revision_trial/final.def"
