@@ -24,7 +24,11 @@ read from the requirements, the interface's rules, the section of the
 specification on release 1.4, the RTL, the bench, the layout script and the
 trial change of the revision, with every reset and handshake case worked
 cycle by cycle and the layout read from the final DEF, and added K1 to
-K10.
+K10. The budgets and crossing bounds of the 1.25 GHz grade were read from
+the requirements, the specification's section on the grade, the
+integration notes, the constraints and the grade's sign-off configurations,
+with timing sessions of the open timer on release 1.4's final layouts at
+800 ps, and added L1 to L13.
 Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their
@@ -679,3 +683,106 @@ and the test or run that covers it. Bench runs are named by their
      - Open. The mask comparison of both trials shows M2 and M3 unchanged
        where a via moved.
      - ``make mask-changes`` on the trials
+   * - L1
+     - The partition's timing view states a minimum period of 797.7 ps,
+       which the top checks at each partition's clock pin, so at 800 ps it
+       leaves 2.3 ps. The view is written on the router's parasitics, on
+       which the same path has 8 ps less than on sign-off's extraction, so
+       a partition that passes its own sign-off at 800 ps can fail the
+       top's check.
+     - major
+     - Open for the grade's closure, whose partition must close its paths
+       between registers with the gap in hand. Release 1.4's layouts at
+       800 ps give the figures in the run record of the grade's set-up.
+     - sign-off ``clocks`` (``min_period``) of ``psc_top_1250`` in ``make
+       signoff``
+   * - L2
+     - ``make handoff`` wrote its set at the flow's period of 800 ps and
+       compared it with the sign-off runs at 1.125 GHz, so the hand-off
+       step of ``make signoff`` failed by construction.
+     - major
+     - Flat timing and the hand-off set are made for the grade whose
+       sign-off sets the flow's period, in folders of their own, and the
+       check compares with that grade's runs. A period that no grade signs
+       off at stops both.
+     - the hand-off step of ``make signoff``
+   * - L3
+     - The worst flat path into a partition was quoted as +267.9 ps, which
+       is ``u_part0``'s. ``u_part3`` has +225.8 ps.
+     - minor
+     - Corrected in the specification, the integration notes and the
+       README. At 800 ps the same path keeps about +137 ps after the
+       partition registers' lead.
+     - ``make flat-timing`` (``edge_u_part3.rpt``)
+   * - L4
+     - ``make ci`` never held the grade's constraints to its locked limits.
+     - major
+     - The early sign-off of ``psc_part_1250`` and ``psc_top_1250`` runs
+       in ``make ci``. Sign-off's check passed an AXI4 budget of 400 ps
+       against the limit's 401 ps, so ``make grade-periods`` holds each
+       grade's interface budgets to its configuration exactly, and a
+       ``tool:`` row in ``signoff/pending`` records what sign-off passed.
+     - ``make part-early-1250 top-early-1250``, ``make grade-periods
+       grade-periods-fails``
+   * - L5
+     - The grade's power was held to no target.
+     - minor
+     - The power and hold check reads the sign-off runs of both grades
+       against 27.0 mW a partition and 135 mW assembled.
+     - ``make power-hold``
+   * - L6
+     - The grade's budget derivation left out the partition registers'
+       lead of 17.9 to 23.5 ps on the top's mean.
+     - minor
+     - The specification counts it in the paths into a partition.
+     - flat timing of the grade
+   * - L7
+     - Shares printed as 50.06% and 39.94% give 400 and 319.5 ps at
+       800 ps, below the grade's limits.
+     - minor
+     - The documents give 50.063%, 39.938% and 65.25%, as the SDC does.
+     - ``make grade-periods``
+   * - L8
+     - The integration notes gave the 1.125 GHz interface budgets in
+       ``shift`` for both grades.
+     - minor
+     - ``shift`` takes the ``func`` budget of its grade.
+     - ``make grade-periods``, which compares the ``shift`` entries too
+   * - L9
+     - The specification cited a section of the trial that does not
+       exist.
+     - minor
+     - It cites the trial's run record by title.
+     - none needed
+   * - L10
+     - A bound of one period on ``rst_n`` makes the first or second edge
+       after the pin falls sample it, not the synchronized reset rise
+       within two edges.
+     - minor
+     - The reason is stated that way. The bound still follows the period.
+     - the bench's ``+test=reset_clk``
+   * - L11
+     - The fabric latency runs of both periods wrote one folder, and the
+       report labelled a rate with make's period, not the bench's. The
+       allowance of 110 cycles was called a consequence, though 112 cycles
+       also meet the rate.
+     - minor
+     - Each period's runs have a folder, and a rate counts only from a run
+       that printed the period named. The allowance keeps the 1.125 GHz
+       grade's count, with 3% of the rate in hand.
+     - ``make fabric-latency-rates``
+   * - L12
+     - The synthesis script's clock check has no bad case in a make target.
+     - minor
+     - A run with a period that the SDC can't read stopped at the check,
+       which the tool notes record. No target repeats it.
+     - the tool notes' synthesis section
+   * - L13
+     - A wrong period in one mode of a grade would pass, since a budget
+       that is too long passes sign-off, and the comparison with release
+       1.4 read the period from one level only.
+     - minor
+     - ``make grade-periods`` holds every mode of each grade to its period,
+       and the comparison takes one period from both levels.
+     - ``make grade-periods grade-periods-fails``, ``make
+       constraints-unmoved``

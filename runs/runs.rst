@@ -526,3 +526,43 @@ the arms.
      - 0
      - 4,476 (top)
      - :doc:`release_1_4`
+   * - output budgets counted from the clock edge in the flow, both levels at 888.888 ps on release 1.4's sources
+     - release 1.4
+     - GDS, ``--only timing`` sign-off of both levels
+     - 18.8 (partition), 47.5 (top)
+     - 0
+     - 2.6 (partition), 3.6 (top)
+     - not read
+     - not run
+     - 19,442 (partition)
+     - :doc:`output_budgets`
+   * - release 1.4's final layouts signed off at 1.25 GHz (``psc_part_1250``, ``psc_top_1250``), commit 89b876c
+     - release 1.4
+     - sign-off of both levels at 800 ps; the partition FAIL on ``record`` alone, the top FAIL on setup
+     - 14.2 (partition), -22.1 (top)
+     - -314 (top)
+     - 4.8 (partition), 4.3 (top)
+     - not read
+     - 0
+     - as release 1.4
+     - :doc:`speed_grade_setup`
+   * - trial at 800 ps, commit 89b876c
+     - release 1.4 at revision 0x04
+     - partition GDS, top global route
+     - 8.2 (partition, layout tool), 6.3 (top)
+     - 0
+     - 1.2 (partition), 3.4 (top)
+     - 10 and 80 tracks
+     - 0 (partition)
+     - 27,144 (top, 85%)
+     - :doc:`trial_1250`
+   * - trial at 800 ps with the output budgets counted as sign-off counts them, commit 27e4df3
+     - release 1.4 at revision 0x04
+     - partition GDS, top global route
+     - 2.0 (partition, layout tool; 25.6 in OpenSTA), 32.1 (top)
+     - 0
+     - 1.0 (partition), 4.4 (top)
+     - 22 and 65 tracks
+     - 0 (partition)
+     - 26,480 (top)
+     - :doc:`trial_1250`
