@@ -321,9 +321,14 @@ compositor's budget leaves ``pix_ready`` 282 ps inside the block at
 1.125 GHz and 251 ps at 1.25 GHz, and it drives only the output stage. The
 partition keeps the same shares inside in both grades, and the top's
 interface budgets keep their share of the period (AXI4 50.063%, eye
-position 39.938%, compositor 65.25%, rounded to the picosecond). The specification derives
-the figures of both grades in sections Port budgets and Speed grade of
-1.25 GHz.
+position 39.938%, compositor 65.25%, rounded to the picosecond). At
+800 ps a partition input therefore leaves the top 800 - 250 = 550 ps and an
+output 800 - 150 = 650 ps. A path out of a partition keeps 800 - 123 - 27 =
+650 ps, since the partition's output reaches its pin at most 123 ps after
+the mean and the top's register takes the uncertainty, and the crossbar hop
+keeps 550 - 123 = 427 ps, less up to 27 ps of derate. The specification
+derives the figures of both grades in sections Port budgets and Speed grade
+of 1.25 GHz, and gives the reason of each crossing bound at 800 ps.
 
 Flat timing of both levels (``make flat-timing``, release 1.4's record run)
 left +225.8 ps on the worst path into a partition (``u_part3``) and
