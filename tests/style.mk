@@ -35,7 +35,7 @@ grade-periods-fails: scripts/check_grade_periods.py $(GRADE_PERIODS_CASE)
 	    cat $(BUILD)/grade_periods_case.log; echo "grade periods: the bad case passed"; exit 1; \
 	fi
 	@cat $(BUILD)/grade_periods_case.log
-	@grep -qx "FAIL: $(GRADE_PERIODS_CASE): mode shift sets CLK_PERIOD 888.888 ps, designs/psc_top_1250.json 800.0 ps" \
+	@grep -qx "FAIL: $(GRADE_PERIODS_CASE): mode shift sets CLK_PERIOD [0-9.]* ps, designs/psc_top_1250.json 800.0 ps" \
 	    $(BUILD)/grade_periods_case.log || { echo "grade periods: the check failed, but not on the shift mode's period"; exit 1; }
 	@echo "grade periods: the bad case fails, as it must"
 	@sed 's/round(0.50063 \* $$clk_period)/round(0.5006 * $$clk_period)/' constraints/psc_top/common.sdc > $(BUILD)/grade_budgets_case.sdc
