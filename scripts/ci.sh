@@ -57,8 +57,8 @@ step signoff_top_1250_sources signoff run signoff/psc_top_1250.toml -j "$jobs" -
 # one design unit per source file and each grade's period in its modes, each with its bad case
 step module_per_file make THREADS="$jobs" module-per-file module-per-file-fails grade-periods grade-periods-fails
 
-# status bench and the error-seen bench, each with its bad variants of the RTL
-step status_bench make THREADS="$jobs" status-bench status-bench-fails error-seen-bench error-seen-bench-fails
+# status bench and the error-seen bench at each grade's period, each with its bad variants of the RTL
+step status_bench make THREADS="$jobs" status-benches-of-grades
 
 # partition through scan stitching, its floorplan checks and its equivalence with the RTL, and
 # the early sign-off of both grades on its placement

@@ -67,7 +67,7 @@ step constraints_unmoved make THREADS="$jobs" constraints-unmoved constraints-un
 
 # the project's own checks on the final layouts
 step own_checks make THREADS="$jobs" checks
-step status_bench make THREADS="$jobs" status-bench status-bench-fails error-seen-bench error-seen-bench-fails module-per-file module-per-file-fails grade-periods grade-periods-fails
+step status_bench make THREADS="$jobs" status-benches-of-grades module-per-file module-per-file-fails grade-periods grade-periods-fails
 step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
 step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails scan-enable-views scan-enable-views-fails
 step targets make THREADS="$jobs" check-targets
