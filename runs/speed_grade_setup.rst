@@ -202,6 +202,21 @@ top rebuilt with 0x05 placed differently from release 1.4 (48 spare
 clusters against 49, setup +45.2 ps and hold +2.5 ps by sign-off's slack
 check), and it is no release.
 
+Benches at 800 ps
+-----------------
+
+The status and error-seen benches now run at the period of each grade
+(``make status-benches-of-grades``). At 800 ps every run passes on
+``rtl/`` and every bad variant fails, but the ``presetn`` sweep at the
+ports no longer catches ``error_seen_presetn_kept``, a record that
+``presetn`` leaves set, which it caught in 2 of its 81 steps at 888.888 ps.
+Its steps are set in nanoseconds and ``clk`` cycles, and at 800 ps none
+lands where the kept record reaches ``STATUS``. The assertion on the record
+inside the design still reports the fault. The miss stays listed in
+``tests/checks.mk`` and fails the target once a sweep catches it. Catching
+it at the ports at 800 ps needs a finer sweep in the bench, which is
+locked.
+
 Findings of release 1.4
 -----------------------
 
