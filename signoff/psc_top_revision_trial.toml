@@ -5,6 +5,7 @@ design = "designs/psc_top.json"
 # A trial change of the revision from 0x05 to 0x06 on the routed top, made by the metal stage with
 # eco/revision_0x06.json in a folder of its own. It is no release, and the RTL keeps 0x05, so it is
 # judged on its layout alone (--only frozen,drc).
+
 # the modes of the 1.125 GHz grade, whose limits the trial takes
 [[mode]]
 name = "func"
@@ -15,6 +16,14 @@ vars = { CLK_PERIOD = "888.888" }
 name = "shift"
 sdc = ["constraints/psc_top/shift.sdc"]
 vars = { CLK_PERIOD = "888.888" }
+
+# the partition's views
+[[macro]]
+name = "psc_part"
+lef = "build/psc_part/views/psc_part.lef"
+gds = "build/psc_part/final.gds"
+model = ["rtl/psc_part.sv"]
+lib = { slow = "build/psc_part/views/psc_part_slow.lib", typical = "build/psc_part/views/psc_part_typical.lib", fast = "build/psc_part/views/psc_part_fast.lib" }
 
 [files]
 synth = "build/psc_top/synth/synth.v"
