@@ -692,8 +692,9 @@ and the test or run that covers it. Bench runs are named by their
        top's check.
      - major
      - Open for the grade's closure, whose partition must close its paths
-       between registers with the gap in hand. Release 1.4's layouts at
-       800 ps give the figures in the run record of the grade's set-up.
+       between registers with the gap in hand. The partition built at
+       800 ps leaves the top's check 33.0 ps (``make signoff`` of commit
+       eb190b8), where release 1.4's left 2.3 ps.
      - sign-off ``clocks`` (``min_period``) of ``psc_top_1250`` in ``make
        signoff``
    * - L2

@@ -566,3 +566,13 @@ the arms.
      - 0 (partition)
      - 26,480 (top)
      - :doc:`trial_1250`
+   * - ``make signoff`` from a clean checkout of commit eb190b8, both levels built at 800 ps and signed off at both grades
+     - revision 0x05
+     - GDS, SIGNOFF PASS for ``psc_part``, ``psc_part_1250``, ``psc_top`` and ``psc_top_1250``; 20 of 24 steps, flat timing and the hand-off failed
+     - 22.4 (partition), 65.2 and 34.3 (top, 1.125 and 1.25 GHz)
+     - 0
+     - 7.3 (partition), 5.4 (top); flat -0.5 at SS
+     - not read
+     - 0
+     - 19,593 (partition), 25,437 (top)
+     - :doc:`speed_grade_setup`

@@ -251,10 +251,68 @@ period, which leaves the top 2.3 ps at 800 ps (open for the closure), and a
 hand-off set made at 800 ps and compared with the 1.125 GHz sign-off,
 which the hand-off now resolves by grade.
 
-Not run
--------
+Whole sign-off at 800 ps
+------------------------
 
-No whole ``make signoff`` ran on this branch, so neither grade's sign-off
-has run on a layout built at 800 ps, and flat timing, the hand-off set and
-the project's checks at 800 ps were not run on routed layouts. The top was
-not routed at 800 ps.
+``make signoff`` from a clean checkout of commit eb190b8, with 8 jobs,
+built both levels at 800 ps and signed off each at both grades. It ran 24
+steps in 84 minutes, 20 of which passed. This is no release, and
+``runs/signoff.csv`` stays release 1.4's.
+
+.. list-table:: Sign-off of the layouts built at 800 ps
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Workload power (mW)
+   * - ``psc_part``
+     - SIGNOFF PASS, 29 passed
+     - +22.4
+     - +7.3
+     - 20.14
+   * - ``psc_part_1250``
+     - SIGNOFF PASS, 29 passed
+     - +22.4
+     - +7.3
+     - 22.28
+   * - ``psc_top``
+     - SIGNOFF PASS, 29 passed
+     - +65.2
+     - +5.4
+     - 107.02 assembled
+   * - ``psc_top_1250``
+     - SIGNOFF PASS, 29 passed
+     - +34.3
+     - +5.4
+     - 108.86 assembled
+
+The partition's worst setup is on its port paths, whose shares inside do
+not depend on the period, so it is the same at both grades. Hold cells
+were 1,099 a partition and 1,023 at the top, and the SLVT share 8.45%,
+4.66% and 7.52% assembled. The comparison of the constraints with release
+1.4's gave 0 of 8 runs differing, and the fabric latency rates were those
+above.
+
+Four steps failed:
+
+- ``revision_trial_signoff``: the trial's configuration had lost the
+  partition macro when the grades' configurations took it over, so
+  sign-off could not read the layout. Commit 0c2e563 gives the trial its
+  own entry, and the same step run again on that run's build from that
+  commit gave ``frozen`` 23 of 23 and ``drc`` 3 of 3 passed.
+- ``status_bench``: the ``presetn`` sweep's miss at 800 ps (section Benches
+  at 800 ps). Commit 835a38d lists it, and the step run again from commit
+  0c2e563 gave 13 of 13 and 17 of 17 runs passing at both periods, every bad variant failing, and the listed miss at 800 ps alone.
+- ``flat_timing``: at SS, hold from ``m_axi_rvalid`` to
+  ``u_axi_read.stray`` is -0.5 ps in ``func`` and ``shift``, counted from a
+  reference register inside ``u_part1``, and setup from ``pix_valid``'s
+  register to its port is 0.0 ps. At FF the worst hold is +1.7 ps on the
+  same path. Paths into a partition keep +165.5 ps at SS.
+- ``handoff``, which needs flat timing.
+
+The flat hold miss is the thin hold of release 1.4 on the AXI4 inputs
+(+1.6 ps at FF there), and the top's repair, which sees the partitions as
+views, can't see the register that flat timing counts from. It is left to
+the grade's closure with the rest of the flow's work.
