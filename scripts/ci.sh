@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-# The lane's proofs and their bad cases run one task at a time for minutes, so they run beside
-# the other steps and are collected at the end.
+# The lane's proofs and the status benches of one grade run for minutes on a core or two, so they
+# run beside the other steps and are collected at the end.
 background_names=()
 background_pids=()
 background_step() {
@@ -42,6 +42,7 @@ background_step() {
   background_pids+=("$!")
 }
 background_step lane_proof make THREADS=1 prove-lane prove-lane-fails lane-bench lane-bench-fails
+background_step status_bench_1125 make THREADS=2 status-benches-of-psc_part
 
 # sign-off of the sources at both levels of the 1.125 GHz grade
 checks="${CI_CHECKS:-lock,design,bench,coverage,mutants}"
@@ -57,8 +58,9 @@ step signoff_top_1250_sources signoff run signoff/psc_top_1250.toml -j "$jobs" -
 # one design unit per source file and each grade's period in its modes, each with its bad case
 step module_per_file make THREADS="$jobs" module-per-file module-per-file-fails grade-periods grade-periods-fails
 
-# status bench and the error-seen bench at each grade's period, each with its bad variants of the RTL
-step status_bench make THREADS="$jobs" status-benches-of-grades
+# status bench and the error-seen bench at the 1.25 GHz grade's period, each with its bad variants of
+# the RTL; those at the 1.125 GHz grade's period run beside the other steps
+step status_bench make THREADS="$jobs" status-benches-of-psc_part_1250
 
 # partition through scan stitching, its floorplan checks and its equivalence with the RTL, and
 # the early sign-off of both grades on its placement

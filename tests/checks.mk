@@ -277,13 +277,14 @@ fabric-latency-rates:
 
 # The status and error-seen benches at the clk period of each speed grade, each in folders of its
 # own, since their handshake tests sweep events across both clocks.
-GRADE_PERIODS = $(shell sed -n 's/^vars = { CLK_PERIOD = "\([0-9.]*\)" }$$/\1/p' $(GRADE_CONFIGS) | sort -u)
+# status-benches-of-GRADE runs them at the period that signoff/GRADE.toml sets.
+grade_period = $(shell sed -n 's/^vars = { CLK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml | sort -u)
 
 .PHONY: status-benches-of-grades
-status-benches-of-grades:
-	@test -n "$(GRADE_PERIODS)" || { echo "no grade periods in $(GRADE_CONFIGS)"; exit 1; }
-	@for period in $(GRADE_PERIODS); do \
-	    echo "status and error-seen benches at $$period ps"; \
-	    $(MAKE) --no-print-directory CLK_PERIOD=$$period STATUS_BENCH=$(STATUS_BENCH)/$$period ERROR_SEEN_BENCH=$(ERROR_SEEN_BENCH)/$$period \
-	        status-bench status-bench-fails error-seen-bench error-seen-bench-fails || exit 1; \
-	done
+status-benches-of-grades: status-benches-of-psc_part status-benches-of-psc_part_1250
+
+status-benches-of-%:
+	@test "$(words $(call grade_period,$*))" = 1 || { echo "signoff/$*.toml sets no single clk period"; exit 1; }
+	@echo "status and error-seen benches at $(call grade_period,$*) ps"
+	@$(MAKE) --no-print-directory CLK_PERIOD=$(call grade_period,$*) STATUS_BENCH=$(STATUS_BENCH)/$(call grade_period,$*) \
+	    ERROR_SEEN_BENCH=$(ERROR_SEEN_BENCH)/$(call grade_period,$*) status-bench status-bench-fails error-seen-bench error-seen-bench-fails
