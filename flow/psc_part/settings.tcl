@@ -6,7 +6,7 @@ set site asap7sc7p5t
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# banks: two mirrored pairs along the north and west edges, pins facing a channel
+# banks: all four along the north edge, as two mirrored pairs whose pins face a channel
 set bank_master fakeram_256x128
 set bank_channel 12.0
 set bank_halo 1.0
