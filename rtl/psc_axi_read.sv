@@ -236,7 +236,9 @@ module psc_axi_read
   end
 
   assign burst_head = bursts[read_pointer];
-  assign burst_empty = burst_count == 5'd0;
+  // a burst takes beats only after the edge that takes its address, so an address that waits on
+  // m_axi_arvalid, always the newest burst, is left out of the empty test
+  assign burst_empty = burst_count == {4'b0, ar_valid};
   assign last_beat = beat_count == burst_head.len;
 
   always_ff @(posedge clk) begin
