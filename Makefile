@@ -152,6 +152,14 @@ $(PART)/final.gds: $(PART)/final.odb flow/common/gds_merge.py
 	    -rd lef_files='$(PART_LEFS)' -rd gds_files='$(PART_CELL_GDS)' -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd out_file=$@ -rd allow_empty='fakeram.*')
 
+# parasitics extracted from the DEF as sign-off extracts them, which the views, flat timing and
+# the hand-off set read
+extract_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS='$(1)' EXTRACT_DEF=$(2) EXTRACT_OUT=$(3)
+PART_SIGNOFF_SPEF := $(PART)/signoff.spef
+
+$(PART_SIGNOFF_SPEF): $(PART)/final.odb flow/common/extract.tcl
+	$(call logged,$(PART)/logs/signoff_spef.log,$(call extract_env,$(PART_LEFS),$(PART)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
+
 $(PART)/psc_part_routed.png: $(PART)/final.odb flow/common/image.tcl
 	$(call logged,$(PART)/logs/image_routed.log,PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(PART_MACROS)' IMAGE_DEF=$(PART)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.1 $(VIEWER_RUN) flow/common/image.tcl)
 
@@ -161,8 +169,9 @@ PART_VIEWS := $(PART)/views
 PART_CORNERS := slow typical fast
 part_view_settings = $(part_layout_settings) VIEWS_DIR=$(PART_VIEWS) SDC_VIEW=constraints/psc_part_view.sdc
 
-$(PART_VIEWS)/psc_part_%.lib: $(PART)/final.odb flow/psc_part/views.tcl constraints/psc_part_view.sdc constraints/psc_part_ports.sdc
-	$(call logged,$(PART)/logs/views_$*.log,$(part_view_settings) THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT_RUN) flow/psc_part/views.tcl)
+$(PART_VIEWS)/psc_part_%.lib: $(PART)/final.odb $(PART_SIGNOFF_SPEF) flow/psc_part/views.tcl constraints/psc_part_view.sdc constraints/psc_part_ports.sdc
+	$(call logged,$(PART)/logs/views_$*.log,$(part_view_settings) VIEW_SPEF=$(PART_SIGNOFF_SPEF) THREADS=$(THREADS) VIEW_CORNER=$* \
+	    $(LAYOUT_RUN) flow/psc_part/views.tcl)
 
 $(PART_VIEWS)/psc_part.lef: $(PART_VIEWS)/psc_part_slow.lib
 	@test -f $@

@@ -3,6 +3,8 @@
 FLAT := $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_PART_DIR ?= $(PART)
 FLAT_TOP_DIR ?= $(SIGNED_TOP)
+FLAT_PART_SPEF ?= $(FLAT_PART_DIR)/signoff.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/signoff.spef
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
@@ -11,7 +13,8 @@ FLAT_INTERFACES := axi:m_axi_ eye:eye_ compositor:pix_ apb:apb_
 
 # $(call flat_env,MODE,CORNER,FOLDER)
 flat_env = THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_INTERFACES='$(FLAT_INTERFACES)' \
-    FLAT_PART_DIR=$(FLAT_PART_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SDC=constraints/psc_top/$(1).sdc \
+    FLAT_PART_DIR=$(FLAT_PART_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_SDC=constraints/psc_top/$(1).sdc \
     FLAT_LIBS='$(call corner_libs,$(call corner_tag,$(2))) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)'
 
 # every run is made afresh, since its inputs can come from another folder than the last time
@@ -27,6 +30,14 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 .PHONY: flat-timing flat-timing-fails
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# The runs read the parasitics that sign-off extracts (make signoff-parasitics at the flow's
+# period). Flat timing of a speed grade, flat-timing-of-GRADE, runs at the period that
+# signoff/GRADE.toml sets, in that grade's folder, on the same layout.
+flat-timing-of-%:
+	@test "$(words $(call grade_period,$*))" = 1 || { echo "signoff/$*.toml sets no single clk period"; exit 1; }
+	@echo "flat timing at $(call grade_period,$*) ps"
+	@$(MAKE) --no-print-directory CLK_PERIOD=$(call grade_period,$*) flat-timing
 
 # Bad cases, each of which must stop the script for its own reason: a SPEF path that names no
 # instance, one instance read twice, which leaves another without parasitics, and an interface
@@ -57,7 +68,7 @@ SCAN_ENABLE := $(FLAT)/scan_enable_views
 
 # $(call scan_enable_env,CORNER,OUT FILE,PARTITION VIEW)
 scan_enable_env = THREADS=$(THREADS) SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_OUT=$(2) SCAN_ENABLE_PART_VIEW=$(3) \
-    SCAN_ENABLE_TOP_DIR=$(FLAT_TOP_DIR) SCAN_ENABLE_SDC=constraints/psc_top/shift.sdc \
+    SCAN_ENABLE_TOP_DIR=$(FLAT_TOP_DIR) SCAN_ENABLE_TOP_SPEF=$(FLAT_TOP_SPEF) SCAN_ENABLE_SDC=constraints/psc_top/shift.sdc \
     SCAN_ENABLE_LIBS='$(call corner_libs,$(call corner_tag,$(1))) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)'
 
 .PHONY: scan-enable-views scan-enable-views-fails

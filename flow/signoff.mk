@@ -2,8 +2,17 @@
 TOP_VIEWS := $(SIGNED_TOP)/views
 top_view_settings = $(signed_layout_settings) VIEWS_DIR=$(TOP_VIEWS) SDC_VIEW=constraints/psc_top/func_views.sdc
 
-$(TOP_VIEWS)/psc_top_%.lib: $(SIGNED_TOP)/final.odb flow/psc_top/views.tcl $(TOP_SDC) $(PART_VIEWS)/psc_part_%.lib
-	$(call logged,$(TOP_VIEWS)/logs/views_$*.log,$(top_view_settings) PART_LIB=$(PART_VIEWS)/psc_part_$*.lib THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT_RUN) flow/psc_top/views.tcl)
+TOP_SIGNOFF_SPEF := $(SIGNED_TOP)/signoff.spef
+
+$(TOP_SIGNOFF_SPEF): $(SIGNED_TOP)/final.odb $(PART_VIEW_LEF) flow/common/extract.tcl
+	$(call logged,$(SIGNED_TOP)/logs/signoff_spef.log,$(call extract_env,$(TOP_LEFS),$(SIGNED_TOP)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
+
+.PHONY: signoff-parasitics
+signoff-parasitics: $(PART_SIGNOFF_SPEF) $(TOP_SIGNOFF_SPEF)
+
+$(TOP_VIEWS)/psc_top_%.lib: $(SIGNED_TOP)/final.odb $(TOP_SIGNOFF_SPEF) flow/psc_top/views.tcl $(TOP_SDC) $(PART_VIEWS)/psc_part_%.lib
+	$(call logged,$(TOP_VIEWS)/logs/views_$*.log,$(top_view_settings) VIEW_SPEF=$(TOP_SIGNOFF_SPEF) PART_LIB=$(PART_VIEWS)/psc_part_$*.lib \
+	    THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT_RUN) flow/psc_top/views.tcl)
 
 $(TOP_VIEWS)/psc_top.lef: $(TOP_VIEWS)/psc_top_slow.lib
 	@test -f $@
@@ -20,9 +29,10 @@ CLOCK_INSERTION := $(HANDOFF_WORK)/clock_insertion
 # $(call clock_insertion_run,CORNER)
 define clock_insertion_run
 .PHONY: clock-insertion-$(1)
-clock-insertion-$(1): part-final part-views $$(signed_top_routed)
+clock-insertion-$(1): part-final part-views $$(signed_top_routed) $$(PART_SIGNOFF_SPEF) $$(TOP_SIGNOFF_SPEF)
 	$$(call logged,$(CLOCK_INSERTION)/$(1).log,THREADS=$$(THREADS) CLOCK_CORNER=$(1) CLOCK_OUT=$(CLOCK_INSERTION)/$(1).txt \
 	    CLOCK_PART_DIR=$$(FLAT_PART_DIR) CLOCK_TOP_DIR=$$(FLAT_TOP_DIR) CLOCK_SDC=constraints/psc_top/func.sdc \
+	    CLOCK_PART_SPEF=$$(FLAT_PART_SPEF) CLOCK_TOP_SPEF=$$(FLAT_TOP_SPEF) \
 	    CLOCK_PART_VIEW=$$(PART_VIEWS)/psc_part_$(1).lib \
 	    CLOCK_LIBS='$$(call corner_libs,$$(call corner_tag,$(1))) $$(foreach macro,$$(TOP_MACROS),$$(LIB_DIR)/$$(macro).lib)' \
 	    $$(LAYOUT_RUN) scripts/clock_insertion.tcl)
@@ -48,16 +58,6 @@ scan-chain-tables: part-final $(signed_top_routed)
 	    PART_TABLE=$(SCAN_TABLES)/psc_part_chains.txt TABLE_OUT=$(SCAN_TABLES)/psc_top_chains.txt \
 	    PORT_TABLE_OUT=$(SCAN_TABLES)/psc_top_scan_chains.txt $(LAYOUT_RUN) scripts/scan_chain_table.tcl)
 
-# parasitics of both final layouts for the set, extracted from the DEF as sign-off extracts them
-HANDOFF_SPEF := $(HANDOFF_WORK)/parasitics
-extract_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS='$(1)' EXTRACT_DEF=$(2) EXTRACT_OUT=$(3)
-
-$(HANDOFF_SPEF)/psc_part.spef: $(PART)/final.odb flow/common/extract.tcl
-	$(call logged,$(HANDOFF_SPEF)/psc_part.log,$(call extract_env,$(PART_LEFS),$(PART)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
-
-$(HANDOFF_SPEF)/psc_top.spef: $(SIGNED_TOP)/final.odb $(PART_VIEW_LEF) flow/common/extract.tcl
-	$(call logged,$(HANDOFF_SPEF)/psc_top.log,$(call extract_env,$(TOP_LEFS),$(SIGNED_TOP)/final.def,$@) $(EXTRACTION_RUN) flow/common/extract.tcl)
-
 # Constraints for chip integration, which can't source the repository's files or the sign-off's
 # procedures: each mode's SDC as the timer resolves it on the final layout at SS and FF, in one
 # file that sources nothing, with each exception under its reason.
@@ -73,16 +73,16 @@ handoff_corner_tag = $(if $(filter slow,$(1)),SS,FF)
 handoff_reference_env = THREADS=$(THREADS) HANDOFF_SDC=$(if $(filter psc_top,$(4)),constraints/psc_top/$(1).sdc,constraints/psc_part_$(1).sdc) \
     HANDOFF_PARASITICS=$(3) REFERENCE_CORNER=$(2) REFERENCE_OUT=$(HANDOFF_REFERENCES)/$(4)_$(1)_$(call handoff_corner_tag,$(2)).txt
 
-$(HANDOFF_REFERENCES)/psc_part_%.txt: $(PART)/final.odb $(HANDOFF_SPEF)/psc_part.spef scripts/handoff_references.tcl $(PART_SDC)
+$(HANDOFF_REFERENCES)/psc_part_%.txt: $(PART)/final.odb $(PART_SIGNOFF_SPEF) scripts/handoff_references.tcl $(PART_SDC)
 	$(eval mode_corner := $(subst _, ,$*))
 	$(call logged,$(HANDOFF_REFERENCES)/psc_part_$*.log,$(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_reference_env,$(word 1,$(mode_corner)),$(if $(filter SS,$(word 2,$(mode_corner))),slow,fast),$(HANDOFF_SPEF)/psc_part.spef,psc_part) \
+	    $(call handoff_reference_env,$(word 1,$(mode_corner)),$(if $(filter SS,$(word 2,$(mode_corner))),slow,fast),$(PART_SIGNOFF_SPEF),psc_part) \
 	    $(LAYOUT_RUN) scripts/handoff_references.tcl)
 
-$(HANDOFF_REFERENCES)/psc_top_%.txt: $(SIGNED_TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_references.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST)
+$(HANDOFF_REFERENCES)/psc_top_%.txt: $(SIGNED_TOP)/final.odb $(TOP_SIGNOFF_SPEF) scripts/handoff_references.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST)
 	$(eval mode_corner := $(subst _, ,$*))
 	$(call logged,$(HANDOFF_REFERENCES)/psc_top_$*.log,$(signed_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
-	    $(call handoff_reference_env,$(word 1,$(mode_corner)),$(if $(filter SS,$(word 2,$(mode_corner))),slow,fast),$(HANDOFF_SPEF)/psc_top.spef,psc_top) \
+	    $(call handoff_reference_env,$(word 1,$(mode_corner)),$(if $(filter SS,$(word 2,$(mode_corner))),slow,fast),$(TOP_SIGNOFF_SPEF),psc_top) \
 	    $(LAYOUT_RUN) scripts/handoff_references.tcl)
 
 # $(call handoff_references,LEVEL,MODE,CORNER)
@@ -92,15 +92,15 @@ handoff_references = $(HANDOFF_REFERENCES)/$(1)_$(2)_$(3).txt
 handoff_sdc_env = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) HANDOFF_PARASITICS=$(4) \
     HANDOFF_REFERENCES_SLOW=$(call handoff_references,$(5),$(1),SS) HANDOFF_REFERENCES_FAST=$(call handoff_references,$(5),$(1),FF)
 
-$(HANDOFF_SDC)/psc_part_%.sdc: $(PART)/final.odb $(HANDOFF_SPEF)/psc_part.spef scripts/handoff_constraints.tcl $(PART_SDC) \
+$(HANDOFF_SDC)/psc_part_%.sdc: $(PART)/final.odb $(PART_SIGNOFF_SPEF) scripts/handoff_constraints.tcl $(PART_SDC) \
     $(call handoff_references,psc_part,%,SS) $(call handoff_references,psc_part,%,FF)
 	$(call logged,$(HANDOFF_SDC)/psc_part_$*.log,$(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_sdc_env,$*,constraints/psc_part_$*.sdc,$@,$(HANDOFF_SPEF)/psc_part.spef,psc_part) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
+	    $(call handoff_sdc_env,$*,constraints/psc_part_$*.sdc,$@,$(PART_SIGNOFF_SPEF),psc_part) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
 
-$(HANDOFF_SDC)/psc_top_%.sdc: $(SIGNED_TOP)/final.odb $(HANDOFF_SPEF)/psc_top.spef scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST) \
+$(HANDOFF_SDC)/psc_top_%.sdc: $(SIGNED_TOP)/final.odb $(TOP_SIGNOFF_SPEF) scripts/handoff_constraints.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST) \
     $(call handoff_references,psc_top,%,SS) $(call handoff_references,psc_top,%,FF)
 	$(call logged,$(HANDOFF_SDC)/psc_top_$*.log,$(signed_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
-	    $(call handoff_sdc_env,$*,constraints/psc_top/$*.sdc,$@,$(HANDOFF_SPEF)/psc_top.spef,psc_top) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
+	    $(call handoff_sdc_env,$*,constraints/psc_top/$*.sdc,$@,$(TOP_SIGNOFF_SPEF),psc_top) $(LAYOUT_RUN) scripts/handoff_constraints.tcl)
 
 .PHONY: handoff-constraints
 handoff-constraints: $(foreach level,psc_part psc_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(level)_$(mode).sdc))
@@ -152,13 +152,13 @@ handoff_check = missing=0; \
 # sign-off configuration.
 .PHONY: handoff handoff-fails
 handoff: part-final part-views $(signed_top_routed) top-views pin-table flat-timing clock-insertion scan-chain-tables handoff-constraints \
-    spare-check $(if $(SIGNED_CHANGES),spare-check-metal) $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF_SPEF)/psc_top.spef $(SIGNED_MASKS)
+    spare-check $(if $(SIGNED_CHANGES),spare-check-metal) $(PART_SIGNOFF_SPEF) $(TOP_SIGNOFF_SPEF) $(SIGNED_MASKS)
 	@$(grade_known)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/doc $(HANDOFF)/psc_part $(HANDOFF)/psc_top $(HANDOFF)/flat_timing
 	@cp $(PART)/final.gds $(HANDOFF)/psc_part/psc_part.gds
 	@cp $(PART)/final.v $(HANDOFF)/psc_part/psc_part.v
-	@cp $(HANDOFF_SPEF)/psc_part.spef $(HANDOFF)/psc_part/psc_part.spef
+	@cp $(PART_SIGNOFF_SPEF) $(HANDOFF)/psc_part/psc_part.spef
 	@cp $(PART_VIEWS)/psc_part.lef $(PART_VIEWS)/psc_part_*.lib $(HANDOFF)/psc_part/
 	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_part_$(mode).sdc) $(HANDOFF)/psc_part/
 	@cp $(PINS_DIR)/psc_part_pins.csv $(HANDOFF)/psc_part/
@@ -167,7 +167,7 @@ handoff: part-final part-views $(signed_top_routed) top-views pin-table flat-tim
 	@cp signoff/psc_part_power.toml $(HANDOFF)/psc_part/psc_part_power.toml
 	@cp $(SIGNED_TOP)/final.gds $(HANDOFF)/psc_top/psc_top.gds
 	@cp $(SIGNED_TOP)/final.v $(HANDOFF)/psc_top/psc_top.v
-	@cp $(HANDOFF_SPEF)/psc_top.spef $(HANDOFF)/psc_top/psc_top.spef
+	@cp $(TOP_SIGNOFF_SPEF) $(HANDOFF)/psc_top/psc_top.spef
 	@cp $(TOP_VIEWS)/psc_top.lef $(TOP_VIEWS)/psc_top_*.lib $(HANDOFF)/psc_top/
 	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/psc_top_$(mode).sdc) $(HANDOFF)/psc_top/
 	@cp $(PINS_DIR)/psc_top_pins.csv $(HANDOFF)/psc_top/
@@ -206,7 +206,7 @@ HANDOFF_SDC_BAD := $(HANDOFF_WORK)/constraints_bad
 # $(call handoff_sdc_bad_case,NAME,MESSAGE)
 define handoff_sdc_bad_case
 @echo "hand-off constraints check, bad case $(1): log in $(HANDOFF_SDC_BAD)/$(1).log"
-@if $(call handoff_sdc_check,psc_part,func,slow,$(PART)/final.v,$(PART)/final.spef,$(HANDOFF_SDC_BAD)/$(1).sdc,$(HANDOFF_SDC_BAD)/$(1).txt) \
+@if $(call handoff_sdc_check,psc_part,func,slow,$(PART)/final.v,$(PART_SIGNOFF_SPEF),$(HANDOFF_SDC_BAD)/$(1).sdc,$(HANDOFF_SDC_BAD)/$(1).txt) \
     > $(HANDOFF_SDC_BAD)/$(1).log 2>&1; then echo "the hand-off constraints check passed the bad case $(1)"; exit 1; fi
 @grep -q "^hand-off constraints check: FAIL: $(2)" $(HANDOFF_SDC_BAD)/$(1).log || \
     { tail -5 $(HANDOFF_SDC_BAD)/$(1).log; echo "the check failed the bad case $(1), but not for its own reason"; exit 1; }
@@ -228,7 +228,7 @@ handoff-constraints-fails: $(HANDOFF_SDC)/psc_part_func.sdc $(PART)/final.odb te
 	$(call handoff_sdc_bad_case,time_unit,time_unit.sdc gives 1 warnings$(comma) 0 of them on objects not found)
 	@echo "hand-off constraints writer, bad case no_reason: log in $(HANDOFF_SDC_BAD)/no_reason.log"
 	@if $(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_sdc_env,func,tests/cases/handoff_no_reason.sdc,$(HANDOFF_SDC_BAD)/no_reason.sdc,$(PART)/final.spef,psc_part) \
+	    $(call handoff_sdc_env,func,tests/cases/handoff_no_reason.sdc,$(HANDOFF_SDC_BAD)/no_reason.sdc,$(PART_SIGNOFF_SPEF),psc_part) \
 	    $(LAYOUT_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_SDC_BAD)/no_reason.log 2>&1; then \
 	    echo "the hand-off constraints writer passed an exception without a reason"; exit 1; fi
 	@grep -q "^hand-off constraints: FAIL: .*handoff_no_reason.sdc:[0-9]*: set_false_path has no reason" $(HANDOFF_SDC_BAD)/no_reason.log || \
@@ -240,7 +240,7 @@ handoff-constraints-fails: $(HANDOFF_SDC)/psc_part_func.sdc $(PART)/final.odb te
 	    > $(HANDOFF_SDC_BAD)/two_references_SS.txt
 	@grep -q "^clk u_no_such_register/CLK$$" $(HANDOFF_SDC_BAD)/two_references_SS.txt || { echo "the bad case two_references has no second pin"; exit 1; }
 	@if $(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_sdc_env,func,constraints/psc_part_func.sdc,$(HANDOFF_SDC_BAD)/two_references.sdc,$(HANDOFF_SPEF)/psc_part.spef,psc_part) \
+	    $(call handoff_sdc_env,func,constraints/psc_part_func.sdc,$(HANDOFF_SDC_BAD)/two_references.sdc,$(PART_SIGNOFF_SPEF),psc_part) \
 	    HANDOFF_REFERENCES_SLOW=$(HANDOFF_SDC_BAD)/two_references_SS.txt \
 	    $(LAYOUT_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_SDC_BAD)/two_references.log 2>&1; then \
 	    echo "the hand-off constraints writer took two reference pins of one clock"; exit 1; fi

@@ -16,11 +16,13 @@ proc fail {message} {
 # inputs
 set part_dir $::env(CLOCK_PART_DIR)
 set top_dir $::env(CLOCK_TOP_DIR)
+set part_spef $::env(CLOCK_PART_SPEF)
+set top_spef $::env(CLOCK_TOP_SPEF)
 set sdc_file $::env(CLOCK_SDC)
 set view_file $::env(CLOCK_PART_VIEW)
 set lib_files $::env(CLOCK_LIBS)
 if {![llength $lib_files]} { fail "no Liberty files given" }
-foreach file [concat [list $part_dir/final.v $part_dir/final.spef $top_dir/final.v $top_dir/final.spef \
+foreach file [concat [list $part_dir/final.v $part_spef $top_dir/final.v $top_spef \
                           $sdc_file $view_file] $lib_files] {
     if {![file isfile $file] || ![file size $file]} { fail "missing or empty input $file" }
 }
@@ -33,9 +35,9 @@ set link_command [expr {[llength [info commands link_without_black_boxes]] ? "li
 if {[catch {$link_command psc_top} linked] || !$linked} { fail "psc_top does not link" }
 set parts [lsort [lmap cell [get_cells -quiet -filter "ref_name == psc_part" *] { get_full_name $cell }]]
 if {![llength $parts]} { fail "psc_top holds no instance of psc_part" }
-if {[catch {read_spef $top_dir/final.spef} message]} { fail "the top SPEF could not be read ($message)" }
+if {[catch {read_spef $top_spef} message]} { fail "the top SPEF could not be read ($message)" }
 foreach part $parts {
-    if {[catch {read_spef -path $part $part_dir/final.spef} message]} { fail "the partition SPEF could not be read for $part ($message)" }
+    if {[catch {read_spef -path $part $part_spef} message]} { fail "the partition SPEF could not be read for $part ($message)" }
 }
 
 set ::clock_tree_built 1

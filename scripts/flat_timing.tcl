@@ -23,10 +23,12 @@ proc fail {message} {
 # inputs
 set part_dir $::env(FLAT_PART_DIR)
 set top_dir $::env(FLAT_TOP_DIR)
+set part_spef $::env(FLAT_PART_SPEF)
+set top_spef $::env(FLAT_TOP_SPEF)
 set sdc_file $::env(FLAT_SDC)
 set lib_files $::env(FLAT_LIBS)
 if {![llength $lib_files]} { fail "no Liberty files given" }
-set level_files [list $part_dir/final.v $part_dir/final.spef $top_dir/final.v $top_dir/final.spef]
+set level_files [list $part_dir/final.v $part_spef $top_dir/final.v $top_spef]
 foreach file [concat $level_files [list $sdc_file] $lib_files] {
     if {![file isfile $file]} { fail "missing input $file" }
 }
@@ -50,12 +52,12 @@ foreach part $parts {
 }
 
 # parasitics of the top, then of each partition instance
-if {[catch {read_spef $top_dir/final.spef} message]} { fail "the top SPEF could not be read ($message)" }
+if {[catch {read_spef $top_spef} message]} { fail "the top SPEF could not be read ($message)" }
 set spef_paths $parts
 if {[info exists ::env(FLAT_SPEF_PATHS)] && $::env(FLAT_SPEF_PATHS) ne ""} { set spef_paths $::env(FLAT_SPEF_PATHS) }
 foreach path $spef_paths {
     if {$path ni $parts} { fail "SPEF path $path names no instance of psc_part" }
-    if {[catch {read_spef -path $path $part_dir/final.spef} message]} {
+    if {[catch {read_spef -path $path $part_spef} message]} {
         fail "the partition SPEF could not be read for instance $path ($message)"
     }
 }

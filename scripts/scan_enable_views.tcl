@@ -14,11 +14,12 @@ proc fail {message} {
 
 # inputs
 set top_dir $::env(SCAN_ENABLE_TOP_DIR)
+set top_spef $::env(SCAN_ENABLE_TOP_SPEF)
 set sdc_file $::env(SCAN_ENABLE_SDC)
 set view_file $::env(SCAN_ENABLE_PART_VIEW)
 set lib_files $::env(SCAN_ENABLE_LIBS)
 if {![llength $lib_files]} { fail "no Liberty files given" }
-foreach file [concat [list $top_dir/final.v $top_dir/final.spef $sdc_file $view_file] $lib_files] {
+foreach file [concat [list $top_dir/final.v $top_spef $sdc_file $view_file] $lib_files] {
     if {![file isfile $file] || ![file size $file]} { fail "missing or empty input $file" }
 }
 
@@ -29,7 +30,7 @@ read_verilog $top_dir/final.v
 if {[catch {link_design psc_top} message]} { fail "psc_top does not link ($message)" }
 set parts [lsort [lmap cell [get_cells -quiet -filter "ref_name == psc_part" *] { get_full_name $cell }]]
 if {[llength $parts] != 4} { fail "psc_top holds [llength $parts] instances of psc_part, not 4" }
-if {[catch {read_spef $top_dir/final.spef} message]} { fail "the top SPEF could not be read ($message)" }
+if {[catch {read_spef $top_spef} message]} { fail "the top SPEF could not be read ($message)" }
 
 set ::clock_tree_built 1
 read_sdc $sdc_file

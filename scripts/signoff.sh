@@ -69,7 +69,9 @@ step constraints_unmoved make THREADS="$jobs" constraints-unmoved constraints-un
 step own_checks make THREADS="$jobs" checks
 step status_bench make THREADS="$jobs" status-benches-of-grades module-per-file module-per-file-fails grade-periods grade-periods-fails
 step scan_shift_final make THREADS="$jobs" SCAN_STAGE=final scan-shift-part scan-shift-top
-step flat_timing make THREADS="$jobs" flat-timing flat-timing-fails scan-enable-views scan-enable-views-fails
+step flat_timing make THREADS="$jobs" signoff-parasitics flat-timing-of-psc_part flat-timing-fails scan-enable-views \
+  scan-enable-views-fails
+step flat_timing_1250 make THREADS="$jobs" signoff-parasitics flat-timing-of-psc_part_1250
 step targets make THREADS="$jobs" check-targets
 step spares make THREADS="$jobs" spare-check spare-check-fails spare-check-revision-fails spare-leakage
 step latency_routed make THREADS="$jobs" latency-routed

@@ -9,7 +9,9 @@ file mkdir $views_dir
 foreach lib $libs($corner) { read_liberty $lib }
 set_dont_use $::env(DONT_USE)
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+
+# parasitics as sign-off extracts them, the ones that the hand-off set carries
+read_spef $::env(VIEW_SPEF)
 
 # The view SDC sets no driving cell on clk, which write_timing_model would count into every
 # arc. The clocks are propagated through the tree and the port budgets count from its mean

@@ -10,7 +10,9 @@ foreach lib $libs($corner) { read_liberty $lib }
 read_liberty $::env(PART_LIB)
 set_dont_use $::env(DONT_USE)
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+
+# parasitics as sign-off extracts them, the ones that the hand-off set carries
+read_spef $::env(VIEW_SPEF)
 
 # the view SDC sets no driving cell on the clocks, which write_timing_model would count into
 # every arc
