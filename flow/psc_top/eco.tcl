@@ -16,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_routed
 read_constraints_after_tree
 report_stage 5_3_eco_before
-report_partition_clocks 5_3_eco_before
+set partition_offset [report_partition_clocks 5_3_eco_before]
 
 # The routed top is repaired only where the extracted wires miss: setup or hold at any scene, or
 # a slew, capacitance or fanout limit. Otherwise the routed database stands as it is.
@@ -28,16 +28,19 @@ proc worst_slack {side} {
     }
     return $worst
 }
+
+# The hold margins cover the 3.3 ps by which hold on the extracted wires here can read better than
+# at sign-off, so a routed top whose hold is positive but under them is repaired too.
+set hold_margin 4
+set input_hold_margin 4
+count_input_hold_from_partitions $partition_offset $input_hold_margin
+
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_violations [regexp -all {\(VIOLATED\)} $limits]
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts "extracted: worst setup $setup ps, worst hold $hold ps, limit violations $limit_violations"
 
-# The hold margins cover the 3.3 ps by which hold on the extracted wires here can read better than
-# at sign-off, so a routed top whose hold is positive but under them is repaired too.
-set hold_margin 4
-set input_hold_margin 4
 if {$setup < 0 || $hold < $hold_margin || $limit_violations} {
     # each net by its pins, their cells and places, so that the nets the repair touches are found
     proc net_pins {} {

@@ -56,6 +56,52 @@ proc check_top_constraints {} {
     set_mode func
 }
 
+# Flat timing counts the ports of clk from the register nearest the mean clk arrival of the
+# assembled design, and most of its registers are the partitions'. Where they are clocked before
+# the top's own registers, the inputs of clk have that much less hold there than the top's own
+# timing shows, by up to the largest offset at the slow corner. For hold repair, the minimum input
+# delay of each port of clk whose hold at the slow corner would then fall under the margin is
+# lowered by that offset, until the constraints are read again. Only those ports are lowered,
+# because at the fast corner the partitions lie much closer to the top's mean, and every port
+# lowered there takes hold cells that cost its setup.
+proc count_input_hold_from_partitions {offset margin} {
+    if {$offset >= 0} return
+    foreach mode {func shift} {
+        set written $::build_dir/constraints_inputs_$mode.sdc
+        write_sdc -mode $mode -digits 6 $written
+        set channel [open $written]
+        set lines [split [read -nonewline $channel] \n]
+        close $channel
+        file delete $written
+
+        set_mode $mode
+        set ports 0
+        set lowered {}
+        foreach line $lines {
+            if {![string match "set_input_delay *-clock \\\[get_clocks {clk}\\\] -min *" $line]} continue
+            if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+                    $line -> delay pin port]} {
+                error "mode $mode: an input delay in a form that is not read: $line"
+            }
+            incr ports
+            set slack ""
+            foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scene ${mode}_slow -group_path_count 1] {
+                set slack [get_property $path slack]
+            }
+            if {$slack eq "" || $slack + $offset >= $margin} continue
+            lappend lowered [list $port $delay $pin]
+        }
+        if {!$ports} { error "mode $mode: no minimum input delay of clk found" }
+        foreach item $lowered {
+            lassign $item port delay pin
+            set_input_delay [expr {$delay + $offset}] -clock clk -min -add_delay -reference_pin [get_pins $pin] [get_ports $port]
+        }
+        puts [format "mode %s: minimum input delays of %d of %d ports of clk lowered by %.1f ps for hold repair: %s" \
+            $mode [llength $lowered] $ports [expr {-$offset}] [join [lmap item [lrange $lowered 0 9] { lindex $item 0 }] " "]]
+    }
+    set_mode func
+}
+
 # worst setup slack at the slow corner of func for each interface and partition edge
 proc report_interfaces {name} {
     set classes [list \
