@@ -765,7 +765,7 @@ and the test or run that covers it. Bench runs are named by their
    * - L11
      - The fabric latency runs of both periods wrote one folder, and the
        report labelled a rate with make's period, not the bench's. The
-       allowance of 110 cycles was called a consequence, though 112 cycles
+       allowance of 111 cycles was called a consequence, though 113 cycles
        also meet the rate.
      - minor
      - Each period's runs have a folder, and a rate counts only from a run

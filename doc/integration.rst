@@ -124,7 +124,7 @@ side cancels a start in flight, sets ``STATUS.CANCELLED`` and reads
 ``STATUS.ENGINE_RESET`` as 1. The other APB registers keep their values.
 
 ``presetn`` alone returns the APB registers to their reset values and drops
-a start that has not reached the engine. A frame that has started runs to
+a start that the engine has not taken. A frame that has started runs to
 its end on the configuration that it copied. ``apb_pready`` is low from the
 third ``pclk`` edge after ``presetn`` falls. A transfer whose setup phase
 starts at the first ``pclk`` edge after ``presetn`` rises may take up to two
@@ -143,19 +143,21 @@ outstanding. Responses must return in order on ID 0.
 
 At the required 3.3 pixels per cycle, an unaligned 40 x 40 source footprint
 takes 240 beats every 310 cycles, so the fabric must deliver 0.77 beats per
-``clk`` cycle (27.9 GB/s at 1.125 GHz) on this port. Sixteen outstanding
-bursts of five or six beats cover a read latency of up to about 110 cycles
-(98 ns) at that rate, and the window's three tiles of prefetch absorb
-variation around it. Mesh reads add 1.7% at full width. The testbench
-measured 3.398 pixels per cycle on the worst test mesh with a fabric latency
-of 110 cycles (``make latency-routed``, on RTL and the routed netlists).
+``clk`` cycle (27.9 GB/s at 1.125 GHz) on this port. Fabric latency counts
+the ``clk`` cycles from the edge that takes a burst's address to the edge
+that takes its first beat. Sixteen outstanding bursts of five or six beats
+cover a fabric latency of up to about 111 cycles (98.7 ns) at that rate,
+and the window's three tiles of prefetch absorb variation around it. Mesh
+reads add 1.7% at full width. The testbench measured 3.398 pixels per cycle
+on the worst test mesh with a fabric latency of 111 cycles (``make
+latency-routed``, on RTL and the routed netlists).
 
 At 1.25 GHz the fabric must deliver the same 0.77 beats per cycle, 31.0
-GB/s, and the 16 outstanding bursts still cover about 110 cycles, which is
-88 ns at that clock. The grade's fabric latency allowance is therefore 110
-cycles (88.0 ns), against 110 cycles (97.8 ns) at 1.125 GHz. At the latency
-of release 1.4 in nanoseconds, 122 cycles (97.6 ns), the workload on RTL
-reached 3.091 pixels per cycle, below the required 3.3, and 3.398 at 110
+GB/s, and the 16 outstanding bursts still cover about 111 cycles, which is
+88.8 ns at that clock. The grade's fabric latency allowance is therefore 111
+cycles (88.8 ns), against 111 cycles (98.7 ns) at 1.125 GHz. At the latency
+of release 1.4 in nanoseconds, 123 cycles (98.4 ns), the workload on RTL
+reached 3.091 pixels per cycle, below the required 3.3, and 3.398 at 111
 cycles (``make fabric-latency-rates`` at 800 ps).
 
 The fabric must be reset with ``rst_n`` and must drop the beats still owed

@@ -176,8 +176,8 @@ Compositor
      - 1
      - the last group of a frame
 
-``pix_data``, ``pix_first`` and ``pix_last`` hold while ``pix_valid`` is 1
-and ``pix_ready`` is 0.
+``pix_valid``, ``pix_data``, ``pix_first`` and ``pix_last`` hold while
+``pix_valid`` is 1 and ``pix_ready`` is 0, except in ``rst_n``.
 
 Control (APB3 slave)
 ~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +392,19 @@ last frame start on. A beat's error is taken one ``clk`` cycle after its
 handshake. An error taken in the cycle in which a frame starts belongs to
 the new frame, so it sets ``AXI_ERROR``, gives a ``COUNT`` of 1 and sets its
 own ``ERROR`` field. Two reads (``STATUS`` and then ``ERROR``) can return
-different copies, so only the fields of one read are consistent. A configuration write takes effect at the next
-frame start, so writes during a frame never change it.
+different copies, so only the fields of one read are consistent.
+``STATUS.ENGINE_RESET`` follows ``rst_n`` in every read that completes more
+than two ``clk`` and three ``pclk`` cycles after ``rst_n`` changes at the
+pin. Where ``rst_n`` cancels a start, ``STATUS.CANCELLED`` reads 1, and
+``CTRL.START`` and ``STATUS.PENDING`` read 0, in every read that completes
+more than two ``clk`` and four ``pclk`` cycles after ``rst_n`` falls at the
+pin. ``CTRL.START`` and ``STATUS.PENDING`` read 0 in every read that
+completes more than three ``pclk`` cycles after the ``clk`` edge at which
+the engine takes the request.
+
+A frame runs on the configuration written before its ``CTRL.START`` write.
+A write while ``CTRL.START`` reads 1 may or may not reach that frame, and a
+later write reaches only later starts.
 
 The revision in bits 7:0 of ``ID`` counts the layouts of one design. A
 build of every layer takes the next free value, 0x05 in the build after
@@ -716,7 +727,7 @@ Where requests meet
        issued its last read, and read only after all its fill words are
        written
    * - an APB write during a frame
-     - takes effect at the next frame start
+     - reaches the first start written after it
    * - ``CTRL.START`` while a frame runs or a start is pending
      - one start is kept; it starts the next frame when the engine is idle
    * - an eye update during a frame

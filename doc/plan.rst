@@ -348,6 +348,9 @@ sustained rate is
 
     rate = min(1, RB_ENTRIES / loop) groups per cycle.
 
+The rate is a frame's pixels divided by the cycles from its first output
+group to its last.
+
 ``RB_ENTRIES`` is 16, in ``psc_pkg``. At least 10 entries are needed to
 keep one group per cycle with both reserve stages spent (loop 10), where
 four would give 0.5 groups or 2.0 pixels per cycle. The value was chosen
@@ -377,7 +380,10 @@ buffers find idle cycles without delaying reads.
 A full-width band fetches 8 corners x 2 rows x 8 beats, and each beat holds
 the read channel for 8 cycles, 1,024 cycles per band of 240 tiles. At four
 pixels per cycle a band takes at least 61,440 cycles, so the mesh uses 1.7%
-of the channel. The window's three tiles of prefetch cover the gap.
+of the channel. The window's three tiles of prefetch cover the gap. The
+rates hold for frames at least four tiles wide. In a narrower frame each
+band's mesh rows hold the read channel for 128 cycles that the prefetch
+does not cover at the fabric latency of the sustained rate.
 
 At 3.3 pixels per cycle and 1.125 GHz the engine gives 3.71 Gpx/s, and two
 3,840 x 3,840 panels at 120 Hz need 3.54 Gpx/s.
@@ -434,10 +440,10 @@ repeated. All other APB registers keep their values, and the other status
 fields hold their last copy.
 
 ``presetn`` alone returns the APB registers to their reset values and drops
-a pending start that has not reached the engine. A frame that has started,
-or whose request the ``clk`` side has already seen, runs to its end with the
-complete configuration that it copied, because the holding registers keep
-their values through ``presetn``.
+every start that the engine has not taken, even one whose request the
+``clk`` side has seen while a frame runs. A frame that the engine has taken
+runs to its end with the complete configuration that it copied, because the
+holding registers keep their values through ``presetn``.
 
 While a domain is in reset, its ports accept nothing: ``eye_ready``,
 ``m_axi_rready`` and ``pix_valid`` are low from the third ``clk`` edge of
@@ -874,8 +880,8 @@ The eight mesh SRAMs are in ``u_mesh_store`` and are not counted as cells.
    * - ``u_axi_read``
      - the R channel pin register and one skid entry (2 x 256 bits), 16
        outstanding bursts (16 x 15 bits)
-     - a registered ``m_axi_rready``, and bursts enough to cover a read
-       latency of about 110 cycles (:doc:`integration`)
+     - a registered ``m_axi_rready``, and bursts enough to cover a fabric
+       latency of about 111 cycles (:doc:`integration`)
    * - ``u_mesh_store``
      - eight 256x32 mesh SRAMs, the write data of a beat and the row
        requests
@@ -2229,28 +2235,34 @@ is checked without clock latency and without hold.
 Fabric latency
 ~~~~~~~~~~~~~~
 
-The master keeps at most 16 bursts outstanding, so the read latency that
-it hides is counted in ``clk`` cycles, about 110 of them at the required
-rate, and a faster clock shortens it in nanoseconds. The fabric latency of
-release 1.4, 110 cycles or 97.8 ns, is 122 cycles at 1.25 GHz, where the
-workload falls to 3.091 pixels per cycle. The rate drops by about 0.026
-pixels per cycle for each cycle of latency past 110 and passes below 3.3
-between 112 and 114 cycles. The grade keeps the 110 cycles of the
-1.125 GHz grade as its allowance (88.0 ns), which leaves 3% of the rate in
-hand, and its bench runs the workload there. A longer allowance in
-nanoseconds would need more bursts outstanding, which changes the
-cycle-level function.
+The master keeps at most 16 bursts outstanding, so the fabric latency
+that it hides (counted as in :doc:`integration`) is a number of ``clk``
+cycles, about 111 at the required rate, and a faster clock shortens it in
+nanoseconds. The fabric latency of release 1.4, 111 cycles or 98.7 ns, is
+123 cycles at 1.25 GHz, where the workload falls to 3.091 pixels per
+cycle. The rate drops by about 0.026 pixels per cycle for each
+cycle of latency past 111 and passes below 3.3 between 113 and 115 cycles.
+The grade keeps the 111 cycles of the 1.125 GHz grade as its allowance
+(88.8 ns), which leaves 3% of the rate in hand, and its bench runs the
+workload there. A longer allowance in nanoseconds would need more bursts
+outstanding, which changes the cycle-level function.
+
+The testbench's fabric model is set in cycles from the edge that takes the
+address to the last edge before it presents the first beat, which the
+design takes at the next edge. Its setting (``+latency``), which ``make
+fabric-latency-rates`` prints as the latency of each run, is therefore one
+cycle less than the fabric latency, 110 for 111 cycles.
 
 .. list-table:: Workload on RTL at 800 ps (``make fabric-latency-rates``)
    :header-rows: 1
 
    * - Fabric latency
      - Pixels per cycle
-   * - 110 cycles, 88.0 ns
+   * - 111 cycles, 88.8 ns
      - 3.398
-   * - 112 cycles, 89.6 ns
+   * - 113 cycles, 90.4 ns
      - 3.342
-   * - 114 cycles, 91.2 ns
+   * - 115 cycles, 92.0 ns
      - 3.289
-   * - 122 cycles, 97.6 ns
+   * - 123 cycles, 98.4 ns
      - 3.091
