@@ -121,7 +121,10 @@ beat belongs to the oldest outstanding burst. A burst never crosses a 4 KB
 boundary. The data of a beat with an error response, a wrong ID or a wrong
 ``m_axi_rlast`` is used as delivered. A beat that arrives with no burst
 outstanding (a stray beat) is taken and dropped, and its ``m_axi_rresp``,
-``m_axi_rid`` and ``m_axi_rlast`` are not checked. ``m_axi_arvalid`` stays
+``m_axi_rid`` and ``m_axi_rlast`` are not checked. A beat taken at or
+before the edge that takes a burst's address does not belong to that burst,
+so a beat that arrives while an address waits on ``m_axi_arready`` with no
+other burst outstanding is a stray beat. ``m_axi_arvalid`` stays
 high until the address is taken, and ``m_axi_rready`` depends only on
 registered state, so it can be high with no burst outstanding.
 
