@@ -9,7 +9,7 @@ RELEASE_NETLIST ?= $(TOP)/synth/synth.v
 # the job runs in its own folder, so every library is named by its full path
 RELEASE_EQUIV_LIBS = $(slow_libs) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(realpath $(PART_VIEW_LIB_SLOW))
 
-# the two differences: the revision and ERROR_SEEN's next state
+# the three differences: the revision, ERROR_SEEN's next state and the read master's empty test
 RELEASED_REVISION := 03
 RELEASE_REVISION := 05
 REVISION_BITS := u_apb_regs.u_revision.u_bit%d.
@@ -21,12 +21,18 @@ RELEASE_ERROR_SEEN = u_apb_regs.error_seen$$*
 RELEASED_UNPAIRED := spare_c*_flop
 RELEASE_UNPAIRED = u_apb_regs.u_sync_error_reset.* u_apb_regs.error_flag$$* u_apb_regs.error_in_flight$$* u_apb_regs.error_hold$$* u_apb_regs.error_copy$$*
 
+# The read master's empty test now leaves out an address that waits on m_axi_arready. Every
+# register that reads the test, and the pin register's clock gate, takes its next state from a new
+# input in both netlists, so the proof holds the rest of the read master to release 1.3.1.
+RELEASE_EMPTY_READERS := $(foreach register,burst_count read_pointer beat_count pin_valid pin_new stray,u_axi_read.$(register)*.D) \
+    u_axi_read.u_gate_pin.u_gate.ENA
+
 # Both netlists lose scan_out and take the partitions' scan_in from new inputs, because the routed
 # netlist feeds them from its chains and the synthesized one from the ports, and scan_en is held
 # low. ERROR_SEEN's register keeps its name of release 1.4 in both.
 # $(call release_cut,NETLIST,OUTPUT,REVISION,ERROR_SEEN REGISTER,UNPAIRED REGISTERS)
 release_cut = python3 scripts/release_equivalence_cut.py --netlist $(1) --out $(2) --register-list $(basename $(2)).registers \
-    --drop-output scan_out --box-input 'u_part?.scan_in' --revision '$(REVISION_BITS)' --expect-revision $(3) \
+    --drop-output scan_out --box-input 'u_part?.scan_in' $(foreach pin,$(RELEASE_EMPTY_READERS),--box-input '$(pin)') --revision '$(REVISION_BITS)' --expect-revision $(3) \
     --cut-next '$(4)=u_apb_regs.error_seen=error_seen_next' $(foreach pattern,$(5),--unpaired '$(pattern)')
 
 # Release 1.3.1's top is rebuilt from its commit when it is missing: the partition, release 1.3's
@@ -40,11 +46,11 @@ $(RELEASED_NETLIST):
 	$(MAKE) -C $(RELEASED_BUILD)/src BUILD=$(abspath $(RELEASED_BUILD)) THREADS=$(THREADS) metal-layout
 	@test -s $@ || { echo "the build of commit $(RELEASED_COMMIT) left no $@"; exit 1; }
 
-$(RELEASE_EQUIV)/in/golden.v: $(RELEASED_NETLIST) scripts/release_equivalence_cut.py
+$(RELEASE_EQUIV)/in/golden.v: $(RELEASED_NETLIST) scripts/release_equivalence_cut.py flow/release_equivalence.mk
 	@mkdir -p $(@D)
 	$(call logged,$(RELEASE_EQUIV)/golden_cut.log,$(call release_cut,$<,$@,$(RELEASED_REVISION),$(RELEASED_ERROR_SEEN),$(RELEASED_UNPAIRED)))
 
-$(RELEASE_EQUIV)/in/candidate.v: $(RELEASE_NETLIST) scripts/release_equivalence_cut.py
+$(RELEASE_EQUIV)/in/candidate.v: $(RELEASE_NETLIST) scripts/release_equivalence_cut.py flow/release_equivalence.mk
 	@mkdir -p $(@D)
 	$(call logged,$(RELEASE_EQUIV)/candidate_cut.log,$(call release_cut,$<,$@,$(RELEASE_REVISION),$(RELEASE_ERROR_SEEN),$(RELEASE_UNPAIRED)))
 
