@@ -64,26 +64,21 @@ scan-chain-tables: part-final $(signed_top_routed)
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_WORK)/constraints
 
-# Each clock's reference pin at SS and at FF, from the level's SDC of the mode on the final layout
-# in a session of one corner each, as sign-off times them.
+# Each clock's reference pin at SS and at FF: the register that the level's sign-off chose for the
+# SDC of the mode in its session of that corner, read from the constraints that it resolved. The
+# SDC takes the register nearest the mean arrival, and registers a fraction of a picosecond apart
+# compete for it, so a session of the layout tool on the same parasitics chose other registers, up
+# to 1.3 ps later than sign-off's.
 HANDOFF_REFERENCES := $(HANDOFF_WORK)/references
-handoff_corner_tag = $(if $(filter slow,$(1)),SS,FF)
+handoff_signoff_sdc = $(BUILD)/signoff/$(1)$(GRADE_SUFFIX)/timing/$(2)/$(3)/effective.sdc
 
-# $(call handoff_reference_env,MODE,CORNER,SPEF,LEVEL)
-handoff_reference_env = THREADS=$(THREADS) HANDOFF_SDC=$(if $(filter psc_top,$(4)),constraints/psc_top/$(1).sdc,constraints/psc_part_$(1).sdc) \
-    HANDOFF_PARASITICS=$(3) REFERENCE_CORNER=$(2) REFERENCE_OUT=$(HANDOFF_REFERENCES)/$(4)_$(1)_$(call handoff_corner_tag,$(2)).txt
-
-$(HANDOFF_REFERENCES)/psc_part_%.txt: $(PART)/final.odb $(PART_SIGNOFF_SPEF) scripts/handoff_references.tcl $(PART_SDC)
-	$(eval mode_corner := $(subst _, ,$*))
-	$(call logged,$(HANDOFF_REFERENCES)/psc_part_$*.log,$(part_layout_settings) HANDOFF_SETUP=flow/common/setup.tcl \
-	    $(call handoff_reference_env,$(word 1,$(mode_corner)),$(if $(filter SS,$(word 2,$(mode_corner))),slow,fast),$(PART_SIGNOFF_SPEF),psc_part) \
-	    $(LAYOUT_RUN) scripts/handoff_references.tcl)
-
-$(HANDOFF_REFERENCES)/psc_top_%.txt: $(SIGNED_TOP)/final.odb $(TOP_SIGNOFF_SPEF) scripts/handoff_references.tcl $(TOP_SDC) $(PART_VIEW_LIB_SLOW) $(PART_VIEW_LIB_FAST)
-	$(eval mode_corner := $(subst _, ,$*))
-	$(call logged,$(HANDOFF_REFERENCES)/psc_top_$*.log,$(signed_layout_settings) HANDOFF_SETUP=flow/psc_top/setup.tcl \
-	    $(call handoff_reference_env,$(word 1,$(mode_corner)),$(if $(filter SS,$(word 2,$(mode_corner))),slow,fast),$(TOP_SIGNOFF_SPEF),psc_top) \
-	    $(LAYOUT_RUN) scripts/handoff_references.tcl)
+# $(call handoff_reference_rule,LEVEL,MODE,CORNER)
+define handoff_reference_rule
+$(HANDOFF_REFERENCES)/$(1)_$(2)_$(3).txt: $(call handoff_signoff_sdc,$(1),$(2),$(3)) scripts/handoff_references.py
+	@mkdir -p $$(@D)
+	$$(call logged,$(HANDOFF_REFERENCES)/$(1)_$(2)_$(3).log,python3 scripts/handoff_references.py $$< $$@)
+endef
+$(foreach level,psc_part psc_top,$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call handoff_reference_rule,$(level),$(mode),$(corner))))))
 
 # $(call handoff_references,LEVEL,MODE,CORNER)
 handoff_references = $(HANDOFF_REFERENCES)/$(1)_$(2)_$(3).txt
