@@ -43,7 +43,7 @@ driving each clock pin and each input, and 4 fF on each output.
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree should drive the ``clk`` pin early by the
 block's insertion delay, as the top's tree does for its partitions. The
-top's tree reaches each partition's ``clk`` pin 207 to 230 ps ahead of the
+top's tree reaches each partition's ``clk`` pin 201 to 227 ps ahead of the
 mean of the top's registers at SS, which the partition's tree then takes
 up. The
 Liberty model of each corner carries the insertion at ``clk`` as its
@@ -62,33 +62,33 @@ below are in ``func``, with the clock driver above, from
      - Partition registers, mean
      - Offset from the top's mean
    * - SS
-     - 367.9
-     - 137.6 to 160.7
-     - 197.1 to 199.1
-     - 344.3 to 350.0
-     - -23.5 to -17.9
+     - 378.4
+     - 151.8 to 177.4
+     - 185.3 to 185.4
+     - 347.8 to 351.9
+     - -30.6 to -26.5
    * - TT
-     - 282.1
-     - 109.6 to 125.9
-     - 153.2 to 154.4
-     - 270.4 to 272.7
-     - -11.7 to -9.4
+     - 287.0
+     - 117.9 to 138.4
+     - 144.5
+     - 270.5 to 274.6
+     - -16.4 to -12.4
    * - FF
-     - 234.8
-     - 94.1 to 107.6
-     - 130.9 to 131.6
-     - 232.1 to 232.2
-     - -2.8 to -2.7
+     - 236.4
+     - 99.1 to 117.0
+     - 123.6
+     - 229.5 to 233.5
+     - -6.9 to -2.9
 
-The figures are those of release 1.4's record run, whose partition tree
-hangs its registers behind three added root buffers so that the banks take
-their clock ahead of them. The partition's timing views give its tree as
-169.8 to 171.3 ps at SS, 27.3 to 27.8 ps less than measured in place, and
-the top's tree, balanced to the views, clocks the partition registers 17.9
-to 23.5 ps ahead of its own at SS. ``pclk`` reaches its registers 122.7 to
-150.7 ps after its pin at SS, earliest and latest (final clock report of
-the same run). Against release 1.3 the top's mean at SS is 47.6 ps later,
-and against release 1.2 33.7 ps earlier.
+The figures are those of the record run of the build after release 1.4,
+on the parasitics that sign-off extracts. The partition's tree hangs its
+registers behind three added root buffers so that the banks take their
+clock ahead of them. The partition's timing views give its tree as 172.1 to
+172.2 ps at SS, 13.2 ps less than measured in place, and the top's tree,
+balanced to the views, clocks the partition registers 26.5 to 30.6 ps ahead
+of its own at SS. ``pclk`` reaches its registers 131.6 to 162.1 ps after its
+pin at SS, earliest and latest (final clock report of the same run).
+Against release 1.4 the top's mean at SS is 10.5 ps later.
 
 Resets
 ------
@@ -637,10 +637,16 @@ therefore an estimate, as are the Liberty models' arcs through them.
 
 The SPEF files of the set are extracted from the final DEF by OpenROAD's
 extractor with the kit's via resistances, the extraction that sign-off
-reads. The flow's own extraction, which writes the views and serves flat
-timing, gives about 7.5% more wire capacitance and leaves out the
-resistance of the vias, so the views and flat timing are slightly
-pessimistic against sign-off.
+reads. The timing views of both levels, flat timing, the clock insertion
+table and the scan enable check read these files. The flow's own
+extraction, which its repairs use, gives about 7.5% more wire capacitance
+and leaves out the resistance of the vias. It is not pessimistic for hold.
+On the final layouts of the record run, flat timing at 888.888 ps on the
+flow's extraction read the worst setup 3.5 ps lower and the worst hold
+0.6 ps higher at SS and 0.7 ps higher at FF than on the SPEF of the set.
+By interface and partition edge, the SPEF of the set gave from 0.8 ps less
+to 32.9 ps more setup slack (the APB inputs) and from 5.2 ps less (the eye
+position inputs) to 4.7 ps more hold slack.
 
 Power and drop use 2.0 mW per 256x128 bank and 0.6 mW per 256x32 mesh SRAM at
 full activity, figures of the specification that are themselves estimates.
