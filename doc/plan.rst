@@ -2089,9 +2089,37 @@ under 4 ps. These margins cover the gap between the layout tool's hold
 slack and sign-off's on the same endpoints, up to 3.6 ps, and in the
 partition also the 4 to 6 ps that flat timing loses inside the block.
 
+Revision 0x05
+-------------
+
+The build after release 1.4 changes the read master's empty test, times
+both levels on the parasitics that sign-off extracts and repairs the top's
+input hold against the partitions' registers.
+
+The read master counts a burst from the edge that loads its address onto
+``m_axi_arvalid``, so the limit of 16 bursts holds the waiting address too.
+A burst takes beats only after the edge that takes its address, so the
+empty test that steers a beat compares ``burst_count`` with ``ar_valid``
+and leaves out the waiting address, which is always the newest burst. Both
+are registers, and ``m_axi_arready`` reaches no new path. The equivalence
+proof against release 1.3.1's final top names this test as its third
+difference: the 16 registers and the clock gate that read it take their
+next state from new inputs in both netlists.
+
+The timing views of both levels, flat timing, the clock insertion table
+and the scan enable check read the parasitics that sign-off extracts.
+Flat timing counts the ports of ``clk`` from the register nearest the mean
+``clk`` arrival of the assembled design, a partition register, while the
+top's own timing counts them from the mean of the top's registers. The top's
+tree clocks the partition registers 48 to 53 ps ahead of that mean at SS,
+counted from the views. Before it repairs hold, the top's routed ECO
+therefore lowers the minimum input delay of each ``clk`` port whose hold at
+SS would fall under its 4 ps margin by the partitions' largest offset.
+
 The hand-off constraints take each clock's reference register at SS and at
-FF from the level's SDC on the final layout, in a session of one corner
-each, so ``make handoff`` needs the committed files and the layouts alone.
+FF from the constraints that the level's sign-off resolved in its session
+of that corner, so ``make handoff`` needs that sign-off run of the same
+layout and grade.
 
 Speed grade of 1.25 GHz
 -----------------------
