@@ -691,10 +691,11 @@ and the test or run that covers it. Bench runs are named by their
        a partition that passes its own sign-off at 800 ps can fail the
        top's check.
      - major
-     - Open for the grade's closure, whose partition must close its paths
-       between registers with the gap in hand. The partition built at
-       800 ps leaves the top's check 33.0 ps (``make signoff`` of commit
-       eb190b8), where release 1.4's left 2.3 ps.
+     - The views are now written on the parasitics that sign-off
+       extracts, so the gap is gone. The partition built at 800 ps leaves
+       the top's check 37.4 ps (``make signoff`` of commit c527852), where
+       release 1.4's left 2.3 ps. No check of the flow holds a margin there,
+       which stays open for the grade's closure.
      - sign-off ``clocks`` (``min_period``) of ``psc_top_1250`` in ``make
        signoff``
    * - L2

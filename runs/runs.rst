@@ -576,3 +576,13 @@ the arms.
      - 0
      - 19,593 (partition), 25,437 (top)
      - :doc:`speed_grade_setup`
+   * - ``make signoff`` from a clean checkout of commit c527852, the read master's empty test and timing on the sign-off extraction, both levels built at 800 ps
+     - revision 0x05
+     - GDS, SIGNOFF PASS for ``psc_part``, ``psc_part_1250``, ``psc_top`` and ``psc_top_1250``; 25 of 25 steps
+     - 22.4 (partition), 38.7 and 7.8 (top, 1.125 and 1.25 GHz)
+     - 0
+     - 7.3 (partition), 4.8 (top); flat 17.4 at SS and 4.8 at FF
+     - not read
+     - 0
+     - 19,593 (partition), 25,881 (top)
+     - :doc:`stray_beat_extraction`
